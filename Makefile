@@ -143,3 +143,4 @@ xcheck:
 
 test-xcheck:
 	tests/test_xcheck.sh
+include flow/signoff.mk

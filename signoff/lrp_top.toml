@@ -5,6 +5,7 @@ patience = 3
 [vars]
 results = "build/lrp_top/results/ihp-sg13g2/lrp_top/base"
 partition = "build/lrp_rx/results/ihp-sg13g2/lrp_rx/base"
+views = "build/lrp_rx/views"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -46,9 +47,9 @@ load_ff = 10
 # PARTITION
 [[macro]]
 name = "lrp_rx"
-lef = "$partition/lrp_rx.lef"
+lef = "$views/lrp_rx.lef"
 gds = "$partition/6_final.gds"
-lib = { slow = "$partition/lrp_rx_slow.lib", typical = "$partition/lrp_rx_typ.lib", fast = "$partition/lrp_rx_fast.lib", aged_1p08V_125C = "$partition/lrp_rx_aged.lib" }
+lib = { slow = "$views/lrp_rx_slow.lib", typical = "$views/lrp_rx_typ.lib", fast = "$views/lrp_rx_fast.lib", aged_1p08V_125C = "$views/lrp_rx_aged.lib" }
 
 # MEMORIES
 [[macro]]

@@ -18,8 +18,8 @@ step() {
 
 step unit python3 -m pytest -q tests/test_model.py flow/grade
 step cases python3 model/gen_cases.py --check
-step top_function signoff run signoff/lrp_top.toml --only lock,design,bench,mutants --out build/ci/so_top
-step rx_function signoff run signoff/lrp_rx.toml --only lock,design,bench,mutants --out build/ci/so_rx
+step top_function signoff run signoff/lrp_top.toml --only lock,design,bench,coverage,mutants --out build/ci/so_top
+step rx_function signoff run signoff/lrp_rx.toml --only lock,design,bench,coverage,mutants --out build/ci/so_rx
 step bins tests/run_bins.sh
 step xcheck make xcheck test-xcheck
 rx_db=build/lrp_rx/results/ihp-sg13g2/lrp_rx/base/3_3_place_gp.odb
@@ -30,7 +30,7 @@ step flow bash -c "set -e
   STAGE_DB=3_3_place_gp.odb CHECK_FLAGS=--global-placement python3 tests/test_check_floorplan.py
   make scan-shift-lrp_rx STAGE_DB=3_3_place_gp.odb
   signoff run signoff/lrp_rx.toml --early $rx_db --out build/ci/early_rx
-  make synth-lrp_top RX_PLACED_DB=$PWD/$rx_db
+  make synth-lrp_top RX_DB=$PWD/$rx_db
   signoff run signoff/lrp_top.toml --early $top_netlist --out build/ci/early_top"
 wait
 

@@ -27,8 +27,9 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 
 # Each Metal5 strap sits midway between two rails, the pair repeating every 14 rows. A strap
 # over a rail, or one wider than 1.4 um between rails, blocks the rails' via stacks to
-# TopMetal1 and pdngen stops with PDN-0179.
-add_pdn_stripe -grid core -layer Metal5 -width 1.4 -spacing 2.38 -pitch 52.92 -offset 1.19
+# TopMetal1 and pdngen stops with PDN-0179. The offset gives the strap's centre line, and
+# a strap any closer to a rail stands 0.18 um from the rail's Metal5 via pad (M5.b).
+add_pdn_stripe -grid core -layer Metal5 -width 1.4 -spacing 2.38 -pitch 52.92 -offset 1.89
 
 # TopMetal1 straps at an even pitch fill the span between the SRAM columns, and the
 # straps over the SRAMs follow their supply bands.

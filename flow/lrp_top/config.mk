@@ -12,7 +12,7 @@ SRAMS := RM_IHPSG13_1P_256x64_c2_bm_bist \
          RM_IHPSG13_1P_256x32_c2_bm_bist \
          RM_IHPSG13_2P_256x32_c2_bm_bist
 
-# Partition views from the placed partition, and the derived aged corner
+# Partition views from the routed partition (the placed one in CI), and the derived aged corner
 RX_VIEWS ?= $(PROJECT_DIR)/build/lrp_rx/views
 GRADE_DIR ?= $(WORK_HOME)/grade
 

@@ -25,12 +25,12 @@ $(sort $(TOP_GRADE)/grade.tcl $(patsubst $(CURDIR)/%,%,$(TOP_GRADE)/grade.tcl)):
 	  $(foreach sram,$(TOP_SRAMS),--lib $(TOP_SRAM_LIB)/$(sram)_slow_1p08V_125C.lib)
 
 # PARTITION VIEWS
-# The views follow the placed partition whenever it is newer, and stand as they are while
-# the partition is being rebuilt. Each corner is written in an OpenROAD session of its own,
-# because with several corners loaded every view gets the slow clock-to-output, which hides
-# hold misses at the top.
+# The views follow the routed partition whenever it is newer, and stand as they are while
+# the partition is being rebuilt. CI gives the globally placed partition instead. Each corner
+# is written in an OpenROAD session of its own, because with several corners loaded every
+# view gets the slow clock-to-output, which hides hold misses at the top.
 RX_WORK := $(TOP_PROJECT_DIR)/build/lrp_rx
-RX_PLACED_DB ?= $(RX_WORK)/results/ihp-sg13g2/lrp_rx/base/3_place.odb
+RX_DB ?= $(RX_WORK)/results/ihp-sg13g2/lrp_rx/base/6_final.odb
 RX_SDC ?= $(TOP_PROJECT_DIR)/constraints/lrp_rx.sdc
 RX_VIEWS ?= $(RX_WORK)/views
 RX_CORNERS := slow aged typ fast
@@ -47,17 +47,17 @@ RX_VIEW_FILES := $(RX_VIEWS)/lrp_rx.lef $(foreach corner,$(RX_CORNERS),$(RX_VIEW
 .PHONY: abstract-lrp_rx
 abstract-lrp_rx: $(RX_VIEW_FILES)
 
-$(RX_VIEWS)/lrp_rx.lef: $(wildcard $(RX_PLACED_DB)) $(TOP_FLOW_DIR)/abstract_lef.tcl
+$(RX_VIEWS)/lrp_rx.lef: $(wildcard $(RX_DB)) $(TOP_PROJECT_DIR)/flow/scripts/views_lef.tcl
 	mkdir -p $(RX_VIEWS)
-	PARTITION_DB=$(RX_PLACED_DB) VIEWS_DIR=$(RX_VIEWS) \
-	  openroad -exit -no_init -threads $(TOP_THREADS) $(TOP_FLOW_DIR)/abstract_lef.tcl \
+	CELL=lrp_rx LEVEL_DB=$(RX_DB) VIEWS_DIR=$(RX_VIEWS) \
+	  openroad -exit -no_init -threads $(TOP_THREADS) $(TOP_PROJECT_DIR)/flow/scripts/views_lef.tcl \
 	  > $(RX_VIEWS)/lrp_rx_lef.log 2>&1 || (tail -20 $(RX_VIEWS)/lrp_rx_lef.log; exit 1)
 
-$(RX_VIEWS)/lrp_rx_%.lib: $(wildcard $(RX_PLACED_DB)) $(RX_SDC) $(TOP_FLOW_DIR)/abstract_lib.tcl $(TOP_GRADE)/grade.tcl
+$(RX_VIEWS)/lrp_rx_%.lib: $(wildcard $(RX_DB)) $(RX_SDC) $(TOP_PROJECT_DIR)/flow/scripts/views_lib.tcl $(TOP_GRADE)/grade.tcl
 	mkdir -p $(RX_VIEWS)
-	CORNER=$* CORNER_LIBS="$(RX_LIBS_$*)" PARTITION_DB=$(RX_PLACED_DB) PARTITION_SDC=$(RX_SDC) \
+	CELL=lrp_rx CORNER=$* CORNER_LIBS="$(RX_LIBS_$*)" LEVEL_DB=$(RX_DB) LEVEL_SDC=$(RX_SDC) \
 	  VIEWS_DIR=$(RX_VIEWS) \
-	  openroad -exit -no_init -threads $(TOP_THREADS) $(TOP_FLOW_DIR)/abstract_lib.tcl \
+	  openroad -exit -no_init -threads $(TOP_THREADS) $(TOP_PROJECT_DIR)/flow/scripts/views_lib.tcl \
 	  > $(RX_VIEWS)/lrp_rx_$*.log 2>&1 || (tail -20 $(RX_VIEWS)/lrp_rx_$*.log; exit 1)
 
 # TOP FLOW

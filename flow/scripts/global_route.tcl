@@ -4,6 +4,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(TRUNK_LAYERS)
 
 source [file join $::env(FLOW_SCRIPTS) route_adjust.tcl]
+source [file join $::env(FLOW_SCRIPTS) corner_rc.tcl]
 
 # REPAIR MARGINS
 set ::env(SLEW_MARGIN) $::env(ROUTE_SLEW_MARGIN)

@@ -16,6 +16,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 
 # TIMING REPAIR
+source [file join $::env(FLOW_SCRIPTS) corner_rc.tcl]
 estimate_parasitics -placement
 repair_timing_helper -setup
 repair_timing_helper -hold

@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/signoff_checks
+rm -rf "$out"
+mkdir -p "$out"
+rx=build/lrp_rx/results/ihp-sg13g2/lrp_rx/base
+top=build/lrp_top/results/ihp-sg13g2/lrp_top/base
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  "$@" > "$out/$name.log" 2>&1
+  echo $? > "$out/$name.status"
+  tail -n 3 "$out/$name.log"
+}
+
+# SIGN-OFF COMMAND
+# The partition goes first, because the top's levels check reads its verdict. SIGNOFF OPEN
+# exits 0, so only a PASS verdict counts here.
+for level in lrp_rx lrp_top; do
+  step "signoff_$level" signoff run "signoff/$level.toml"
+  if ! tail -n 1 "$out/signoff_$level.log" | grep -q '^SIGNOFF PASS'; then
+    echo 1 > "$out/signoff_$level.status"
+  fi
+done
+
+# SCAN AND RESET
+step scan_shift_lrp_rx make scan-shift-lrp_rx STAGE_DB=6_final.odb
+step scan_shift_lrp_top make scan-shift-lrp_top STAGE_DB=6_final.odb
+step xcheck make xcheck
+
+# SUMMARY
+failed=0
+for status in "$out"/*.status; do
+  name=$(basename "$status" .status)
+  if [ "$(cat "$status")" = 0 ]; then
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name (see $out/$name.log)"
+  fi
+done
+[ "$failed" -eq 0 ]
