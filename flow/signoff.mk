@@ -65,3 +65,25 @@ handoff-lrp_top: $(TOP_FINAL_DIR)/6_final.gds abstract-lrp_rx
 	    $(OPENROAD) -exit -no_init -threads 4 flow/scripts/views_lib.tcl \
 	    > $(HANDOFF)/lrp_top/$$corner.log 2>&1 || { tail -20 $(HANDOFF)/lrp_top/$$corner.log; exit 1; }; \
 	done
+
+# LAYOUT CHECKS
+.PHONY: trunk-report-% tm2-spacing ir-sum test-layout-checks
+trunk-report-lrp_rx: CLOCKS = --clock clk
+trunk-report-lrp_top: CLOCKS = --clock clk --clock ring_clk
+trunk-report-%:
+	mkdir -p build/$*/reports
+	$(OPENROAD) -python -exit tests/trunk_report.py --odb $(RESULTS)/6_final.odb $(CLOCKS) \
+	  --report build/$*/reports/trunk_report.txt
+
+tm2-spacing:
+	mkdir -p build/lrp_top/reports
+	$(or $(PYTHON_EXE),$(PYTHON)) tests/tm2_spacing.py --gds $(TOP_FINAL_DIR)/6_final.gds \
+	  --report build/lrp_top/reports/tm2_spacing.txt
+
+ir-sum:
+	mkdir -p build/lrp_top/reports
+	$(PYTHON) tests/ir_sum.py --partition build/signoff/lrp_rx --top build/signoff/lrp_top \
+	  --report build/lrp_top/reports/ir_sum.txt
+
+test-layout-checks:
+	$(PYTHON) -m pytest -q tests/test_layout_checks.py

@@ -32,6 +32,12 @@ step scan_shift_lrp_rx make scan-shift-lrp_rx STAGE_DB=6_final.odb
 step scan_shift_lrp_top make scan-shift-lrp_top STAGE_DB=6_final.odb
 step xcheck make xcheck
 
+# LAYOUT
+step trunk_report_lrp_rx make trunk-report-lrp_rx
+step trunk_report_lrp_top make trunk-report-lrp_top
+step tm2_spacing make tm2-spacing
+step ir_sum make ir-sum
+
 # SUMMARY
 failed=0
 for status in "$out"/*.status; do
