@@ -97,6 +97,12 @@ def found_bins(result):
     return [r.fp_bin if r.found else None for r in result.antennas]
 
 
+# Over eight noise frames each antenna has its peak once in every lane, four times in group 0 and four
+# times in group 1, and every bin of the two groups is used twice.
+def noise_peak_bin(step, antenna):
+    return 8 * ((step // 4 + antenna) % 2) + (step + 2 * antenna) % 8
+
+
 # WORKLOAD
 def workload_channels(n):
     return [
@@ -186,24 +192,33 @@ def first_path(num_bins=NUM_BINS):
         antenna = win_offset % 4
         case.read_capture([64 * antenna + 24 + k for k in range(8)])
 
-    # noise peak in each lane of a group
-    # The position-1 tap of each preamble pulse lands in bin 8 + L of the previous pulse's position-1
-    # window. The true noise level hides the early path at n/4 behind the threshold, a lower one does not.
-    # Group 1 is used because the noise pass reads bins 0 to 7 of position 1 as zero.
+    # noise peak in every lane on every antenna
+    # The position-1 tap of each preamble pulse lands in bin B of the previous pulse's position-1 window.
+    # The true noise level hides the early path at n/4 behind the threshold, a lower one does not. A weaker
+    # second peak in the same half of the group leaves the noise level alone, but a search that let both
+    # lanes win would take the OR of the two bins and hide every path.
     flat = base.with_values(width=1, late=3, fp_margin=24, payload=64, commit=64)
-    for lanes in ((1, 2, 3, 5), (6, 7, 0, 4), (9, 10, 11, 13), (14, 15, 8, 12)):
-        behind = [flat.offset + lane - 8 * flat.pri for lane in lanes]
+    for step in range(8):
+        peaks = [noise_peak_bin(step, a) for a in range(4)]
+        seconds = [peak - peak % 4 + (peak + 1 + a % 3) % 4 for a, peak in enumerate(peaks)]
         case.channels([Channel(seed=0x3400 + a, nmask=1,
-                               taps=(Tap(n // 4 + a, 6), Tap(n // 2 + a, 15), Tap(behind[a], 12, phases=1)))
+                               taps=(Tap(n // 4 + a, 6), Tap(n // 2 + a, 15),
+                                     Tap(flat.offset + peaks[a] - 8 * flat.pri, 12, phases=1),
+                                     Tap(flat.offset + seconds[a] - 8 * flat.pri, 6, phases=1)))
                        for a in range(4)])
-        cfg = flat.with_values(win_offset=90 + lanes[0])
-        frame, result = single_frame(case, cfg, keyed_bits(rng, 64), note=f"noise peak in lanes {lanes}")
-        require(found_bins(result) == [n // 2 + a for a in range(4)], f"noise lanes: {found_bins(result)}")
-        for a, lane in enumerate(lanes):
+        cfg = flat.with_values(win_offset=90 + 3 * step)
+        frame, result = single_frame(case, cfg, keyed_bits(rng, 64), note=f"noise peak in bins {peaks}")
+        require(found_bins(result) == [n // 2 + a for a in range(4)], f"noise peaks: {found_bins(result)}")
+        for a, (peak, second) in enumerate(zip(peaks, seconds)):
             profile = result.antennas[a].profile
-            require(int(profile[1].argmax()) == lane, f"noise peak of antenna {a} not in lane {lane}")
-            lower = int(max(profile[1][b] for b in range(n) if b // 4 != lane // 4))
+            require(int(profile[1].argmax()) == peak, f"noise peak of antenna {a} not in bin {peak}")
+            lower = int(max(profile[1][b] for b in range(n) if b // 4 != peak // 4))
             require(int(profile[0][n // 4 + a]) > lower + cfg.fp_margin, f"antenna {a}: early path too weak")
+            half = range(peak - peak % 4, peak - peak % 4 + 4)
+            rest = max(int(profile[1][b]) for b in half if b not in (peak, second))
+            both = int(profile[1][peak]) | int(profile[1][second])
+            require(rest < profile[1][second] < profile[1][peak], f"antenna {a}: second peak out of order")
+            require(int(profile[0].max()) <= both + cfg.fp_margin, f"antenna {a}: OR of the peaks too low")
         case.read_frame_log(case.results_logged - 1)
 
     # no path on one antenna, then on every antenna
@@ -526,24 +541,29 @@ def errors(num_bins=NUM_BINS):
     case.read_frame_log(case.results_logged - 1)
 
     # valid low right next to the windows, then on their first and last words
-    # A window that starts on a word boundary covers one word less, so the outside case is repeated for it.
+    # A window that starts on a word boundary covers one word less, so the outside and reach word cases are
+    # repeated for it. Every antenna takes the gap, and the log is read for the gap mask of each partition
+    # because the result only carries their OR.
     edge = base.with_values(payload=64, commit=64)
-    placements = [("outside", 61), ("outside, word aligned", 64), ("reach word", 61), ("first word", 61)]
+    placements = [("outside", 61), ("outside, word aligned", 64), ("reach word", 61),
+                  ("reach word, word aligned", 64), ("first word", 61)]
     for placement, win_offset in placements:
         cfg = edge.with_values(start=next_start(case, edge), win_offset=win_offset)
         reach = cfg.search_done_word(n)
         first = (cfg.window_start(cfg.payload_cycle(0), 0) - 8) // 8
-        if placement.startswith("outside"):
-            for antenna in range(4):
+        inside = not placement.startswith("outside")
+        for antenna in range(4):
+            if not inside:
                 case.gap(antenna, reach + 1, reach + 4)
                 case.gap(antenna, first - 1, first - 1)
-        else:
-            word = reach if placement == "reach word" else first
-            case.gap(0, word, word)
+            elif placement.startswith("reach word"):
+                case.gap(antenna, reach, reach)
+            else:
+                case.gap(antenna, first, first)
         frame, result = single_frame(case, cfg, keyed_bits(rng, 64), note=f"gap {placement}", start=cfg.start)
-        inside = not placement.startswith("outside")
-        require(result.antennas[0].gap == inside and not any(r.gap for r in result.antennas[1:]),
-                f"gap {placement}")
+        require(all(r.gap == inside for r in result.antennas), f"gap {placement}")
+        if inside:
+            case.read_frame_log(case.results_logged - 1)
 
     # late path stronger than the first path
     case.channels([Channel(seed=0x6100 + a, nmask=3, taps=(path(20, 4, 6), path(28, 4, 11))) for a in range(4)])

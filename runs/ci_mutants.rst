@@ -36,17 +36,37 @@ lrp_rx survivors:
 
 lrp_top survivors:
 
-- ``u_rx3`` ``lane_wins`` compare inverted: the same mutant in the other
-  partitions is caught by the noise-lane cases of ``first_path``; antenna 3's
-  noise peak in those cases does not reach the lane it would need. Not yet
-  answered by a test.
-- ``rx_window.sv`` ``words_left`` never reset, and its bit 2 inverted: it
-  counts down within 31 cycles, also during reset, and any stray gap flag is
-  cleared by the next frame start. The second one is caught at the partition
-  level but not in this draw. Not yet answered by a test.
+- ``rx_window.sv`` ``words_left`` never reset: only the gap flag reads it,
+  and during reset it counts down each cycle. The partition's reset lasts at
+  least 32 edges at the minimum length, more than the largest leftover count
+  (14 at 80 bins) or an all-ones start (31), and a stray flag is cleared by
+  the next frame start before the top reads it. The mutant in each partition
+  passes all ten runs.
 - ``top_ring_node.sv`` ``arm_post`` stuck at 0 in the logic of
   ``arm_accepted``: it could only matter if a new arm and a verdict met in
   one ring cycle, which ARM_BUSY prevents.
 - ``top_scheduler.sv`` ``phase != PHASE_IDLE`` stuck at 1 in the logic of
   ``phase``: in the idle phase every branch keeps it idle, so we read it as
   equivalent; the prover did not decide it within its time.
+
+Answered later
+--------------
+
+Two top-level survivors of the first draw were answered by new stimulus in
+``model/gen_cases.py``. The RTL did not change.
+
+- ``u_rx3`` ``lane_wins`` compare inverted: antenna 3's noise peak reached
+  only lanes 4 and 5. The noise-lane frames of ``first_path`` now put each
+  antenna's peak once in every lane of both groups, with a weaker second peak
+  in the same half. On hand-made copies of every ``lane_wins`` term in all
+  four partitions, inverted terms are caught 96 of 96 (33 before), stuck at 0
+  96 of 96 (24), and stuck at 1 41 of 96 (12). The 55 stuck-at-1 terms that
+  remain are not caught.
+- ``rx_window.sv`` bit 2 of ``words_left - 1`` inverted: at 80 bins it ends
+  an aligned window's coverage 4 words early. The ``errors`` run now has a
+  word-aligned reach-word case with the gap on all four antennas, read back
+  from each partition's log entry.
+
+``signoff run signoff/lrp_top.toml --only mutants`` with the new cases gave
+30 of 30 and 17 of 20 in control logic (one set aside). That run was
+restricted to three cores and ran beside other jobs.

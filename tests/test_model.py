@@ -177,6 +177,18 @@ def test_gap_in_window_sets_reason_for_enabled_antenna_only():
         assert evaluate_frame(stimulus, cfg, bits, 32).antennas[1].gap
 
 
+def test_gap_on_the_reach_word_of_aligned_and_split_windows():
+    bits = alternating(64)
+    channels = [Channel(taps=(Tap(5, 6),))] + [Channel()] * 3
+    for win_offset, reach in [(8, 1015), (13, 1016)]:
+        cfg = small_config(preamble=1, payload=64, win_offset=win_offset)
+        assert cfg.search_done_word(32) == reach
+        for word, inside in [(reach, True), (reach + 1, False)]:
+            stimulus = stimulus_for(cfg, channels, bits)
+            stimulus.add_gap(0, word, word)
+            assert evaluate_frame(stimulus, cfg, bits, 32).antennas[0].gap == inside, (win_offset, word)
+
+
 def test_timestamp_picks_smallest_bin_then_lowest_index():
     bits = alternating(64)
     channels = [Channel(taps=(Tap(9, 6),)), Channel(taps=(Tap(7, 6),)), Channel(), Channel(taps=(Tap(7, 6),))]
@@ -413,6 +425,15 @@ def test_words_from_bits_order():
     bits[63] = 1
     bits[65] = 1
     assert words_from_bits(bits) == [(1 << 63) | 1, 2]
+
+
+def test_noise_peaks_meet_every_lane_on_every_antenna():
+    import gen_cases
+    peaks = [[gen_cases.noise_peak_bin(step, antenna) for step in range(8)] for antenna in range(4)]
+    for antenna_peaks in peaks:
+        assert sorted(peak % 8 for peak in antenna_peaks) == list(range(8))
+        assert sorted(peak // 8 for peak in antenna_peaks) == [0] * 4 + [1] * 4
+    assert sorted(peak for antenna_peaks in peaks for peak in antenna_peaks) == sorted(list(range(16)) * 2)
 
 
 def test_cases_are_current():
