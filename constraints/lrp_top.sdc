@@ -83,8 +83,16 @@ set_output_delay {*}$main -max $result_budget $result_outputs
 set_output_delay {*}$main -min 0.0 $result_outputs
 
 # Test ports
-set_input_delay {*}$main -max $half [get_ports {scan_in[*]}]
-set_input_delay {*}$main -min 0.0 [get_ports {scan_in[*]}]
+# The top's own chains take scan_in[3:0] and scan_out[3:0]. The stitching gives the last of
+# them to the ring_clk flops, so chain 3 is timed on ring_clk.
+set main_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+                            scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
+                            scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
+set_input_delay {*}$main -max $half $main_chains
+set_input_delay {*}$main -min 0.0 $main_chains
+set ring_half [expr {0.5 * $ring_period}]
+set_input_delay {*}$ring -max $ring_half [get_ports {scan_in[3]}]
+set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[3]}]
 
 # scan_en and test_mode are static in functional mode and shift runs at 40 ns, so in the flow they
 # only need a budget that lets repair buffer their fanout. They get 10% of the main period here and
@@ -95,8 +103,13 @@ if {$::constraint_mode eq "flow"} {
 }
 set_input_delay {*}$main -max $control_budget [get_ports {scan_en test_mode}]
 set_input_delay {*}$main -min 0.0 [get_ports {scan_en test_mode}]
-set_output_delay {*}$main -max $half [get_ports {scan_out[*]}]
-set_output_delay {*}$main -min 0.0 [get_ports {scan_out[*]}]
+set main_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+                              scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]
+                              scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
+set_output_delay {*}$main -max $half $main_outputs
+set_output_delay {*}$main -min 0.0 $main_outputs
+set_output_delay {*}$ring -max $ring_half [get_ports {scan_out[3]}]
+set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[3]}]
 
 # Register ring
 set ring_inputs [get_ports {ring_rx_data[*] ring_rx_valid}]

@@ -742,11 +742,28 @@ and 1.5% at the top, because the two drops add.
 Clocking
 ========
 
-``clk`` enters at the centre of the top's south edge. Its trunk runs on
-Metal4 and Metal5 at double width and spacing to each partition's ``clk`` pin
-and to the top's own clusters. Each partition builds its own tree from its
-pin with the same trunk rule, and the top balances its sinks to the
-partitions' insertion delay. Skew through the hierarchy stays within 0.7 ns.
+``clk`` enters at the centre of the top's south edge. Every clock trunk runs
+on Metal4 and Metal5 at double width and spacing. A trunk net is a clock net
+that drives only buffers, inverters, clock gates or partition ``clk`` pins,
+so only the last net to register and SRAM clock pins is a leaf.
+
+Each partition builds its own tree from its pin. Its 20 profile bank gates
+each serve 128 registers, and those registers follow their bit columns across
+the whole core, so a single gate would root a tree that spans the core. Twenty
+such trees at the trunk rule overflowed global routing at the core centre.
+Before the tree is built, each gate is therefore cloned once for every group
+of 8 of its registers, found by halving along the longer side, and every clone
+is placed at its group's centre. The 320 gates share their enable and test
+pins and are sinks of the partition's main tree.
+
+At the top the tree builder serves the top's registers and SRAMs. The
+partitions' own trees take 1.4 to 1.75 ns at slow, so their pins must be
+reached about that much ahead of the top's registers, and the tree builder
+cannot do that while they share a macro tree with the SRAMs. After the tree
+is built, the partition pins are moved to a symmetric tree of their own from
+the ``clk`` port, with a ``sg13g2_buf_16`` about every 500 um, and each top
+SRAM clock pin joins the nearest leaf of the register tree. Skew through the
+hierarchy stays within 0.7 ns.
 
 The sign-off bar at register clock pins is 150 ps at the typical corner. The
 slow corner reads about 1.5 times the typical slew, so we build the leaves to

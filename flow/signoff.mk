@@ -1,6 +1,19 @@
+# POST-ROUTE ECO
+# Repairs the routed partition at sign-off's parasitics and writes it as the ORFS variant eco,
+# which the top and sign-off read.
+ECO_RESULTS = $(CURDIR)/build/$*/results/ihp-sg13g2/$*/eco
+.PHONY: eco-%
+eco-%: NUM_CORES = 8
+eco-%: build/%/grade/grade.tcl
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(RESULTS)/5_route.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
 # LAYOUT
 # A level without a GDS is built from synthesis to GDS. The top follows a newer partition.
-RX_FINAL_DIR := build/lrp_rx/results/ihp-sg13g2/lrp_rx/base
+RX_FINAL_DIR := build/lrp_rx/results/ihp-sg13g2/lrp_rx/eco
 TOP_FINAL_DIR := build/lrp_top/results/ihp-sg13g2/lrp_top/base
 
 $(RX_FINAL_DIR)/6_final.gds:
@@ -8,6 +21,7 @@ $(RX_FINAL_DIR)/6_final.gds:
 	$(MAKE) cts-lrp_rx
 	$(MAKE) route-lrp_rx
 	$(MAKE) final-lrp_rx
+	$(MAKE) eco-lrp_rx
 
 $(TOP_FINAL_DIR)/6_final.gds: $(RX_FINAL_DIR)/6_final.gds
 	$(MAKE) abstract-lrp_rx
@@ -69,10 +83,12 @@ handoff-lrp_top: $(TOP_FINAL_DIR)/6_final.gds abstract-lrp_rx
 # LAYOUT CHECKS
 .PHONY: trunk-report-% tm2-spacing ir-sum test-layout-checks
 trunk-report-lrp_rx: CLOCKS = --clock clk
+trunk-report-lrp_rx: FINAL_DB = $(RX_FINAL_DIR)/6_final.odb
 trunk-report-lrp_top: CLOCKS = --clock clk --clock ring_clk
+trunk-report-lrp_top: FINAL_DB = $(TOP_FINAL_DIR)/6_final.odb
 trunk-report-%:
 	mkdir -p build/$*/reports
-	$(OPENROAD) -python -exit tests/trunk_report.py --odb $(RESULTS)/6_final.odb $(CLOCKS) \
+	$(OPENROAD) -python -exit tests/trunk_report.py --odb $(FINAL_DB) $(CLOCKS) \
 	  --report build/$*/reports/trunk_report.txt
 
 tm2-spacing:
@@ -87,3 +103,33 @@ ir-sum:
 
 test-layout-checks:
 	$(PYTHON) -m pytest -q tests/test_layout_checks.py
+
+# FLAT CHECKS ACROSS THE HIERARCHY
+# Sign-off's netlists and parasitics of both levels, timed flat at every corner and mode. The
+# sessions run once under flat-checks and are judged again for skew and clock slew.
+FLAT_OUT = build/hier_checks/signoff
+FLAT_CORNERS = slow_1p08V_125C aged_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+FLAT_SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+FLAT_LIBS = \
+  $(foreach corner,slow_1p08V_125C typ_1p20V_25C,--lib $(corner)=$(KIT_LIB_DIR)/sg13g2_stdcell_$(corner).lib \
+    $(foreach sram,$(FLAT_SRAMS),--lib $(corner)=$(SRAM_LIB_DIR)/$(sram)_$(corner).lib)) \
+  --lib fast_1p32V_m40C=$(KIT_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach sram,$(FLAT_SRAMS),--lib fast_1p32V_m40C=$(SRAM_LIB_DIR)/$(sram)_fast_1p32V_m55C.lib) \
+  $(foreach lib,sg13g2_stdcell $(FLAT_SRAMS),--lib aged_1p08V_125C=build/grade/$(lib)_aged_1p08V_125C.lib)
+FLAT_ARGS = --top-netlist build/signoff/lrp_top/layout/final.v --block-netlist build/signoff/lrp_rx/layout/final.v \
+  $(foreach corner,$(FLAT_CORNERS),--top-spef $(corner)=build/signoff/lrp_top/parasitics/$(corner).spef \
+    --block-spef $(corner)=build/signoff/lrp_rx/parasitics/$(corner).spef) \
+  --sdc func=constraints/lrp_top.func.sdc --sdc shift=constraints/lrp_top.shift.sdc $(FLAT_LIBS)
+
+.PHONY: flat-checks test-hier-checks
+flat-checks:
+	mkdir -p $(FLAT_OUT)
+	status=0; \
+	$(PYTHON) tests/flat_timing.py $(FLAT_ARGS) --out $(FLAT_OUT) > $(FLAT_OUT)/flat_timing.txt || status=1; \
+	$(PYTHON) tests/hier_skew.py --sessions $(FLAT_OUT) > $(FLAT_OUT)/hier_skew.txt || status=1; \
+	$(PYTHON) tests/clock_slew.py --sessions $(FLAT_OUT) > $(FLAT_OUT)/clock_slew.txt || status=1; \
+	cat $(FLAT_OUT)/flat_timing.txt $(FLAT_OUT)/hier_skew.txt $(FLAT_OUT)/clock_slew.txt; \
+	exit $$status
+
+test-hier-checks:
+	$(PYTHON) -m pytest -q tests/test_hier_checks.py

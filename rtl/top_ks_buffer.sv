@@ -42,6 +42,14 @@ module top_ks_buffer (
   );
 
   // POINTERS AND LEVEL
+  // write comes late from ks_valid, so it only selects the next level, which is computed ahead
+  // from the read alone.
+  logic [8:0] level_after_read;
+  logic [8:0] level_after_write;
+
+  assign level_after_read = level - {8'd0, read};
+  assign level_after_write = level_after_read + 9'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -58,7 +66,7 @@ module top_ks_buffer (
         write_pointer <= write_pointer + 8'd1;
       if (read)
         read_pointer <= read_pointer + 8'd1;
-      level <= level + {8'd0, write} - {8'd0, read};
+      level <= write ? level_after_write : level_after_read;
 
       if (read_empty) begin
         if ({1'b0, discard_count} + {7'd0, read_words} > 17'hFFFF)
@@ -73,10 +81,8 @@ module top_ks_buffer (
 
   // READY
   // The write term comes late from ks_valid, so it only selects between two precomputed checks.
-  logic [8:0] level_after_read;
   logic       full_next;
 
-  assign level_after_read = level - {8'd0, read};
   assign full_next = !flush && (write ? (level_after_read == 9'd255) : (level_after_read == 9'd256));
 
   always_ff @(posedge clk or negedge rst_n) begin

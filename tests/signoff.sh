@@ -5,8 +5,6 @@ cd "$(dirname "$0")/.."
 out=build/signoff_checks
 rm -rf "$out"
 mkdir -p "$out"
-rx=build/lrp_rx/results/ihp-sg13g2/lrp_rx/base
-top=build/lrp_top/results/ihp-sg13g2/lrp_top/base
 
 step() {
   local name=$1
@@ -28,9 +26,14 @@ for level in lrp_rx lrp_top; do
 done
 
 # SCAN AND RESET
-step scan_shift_lrp_rx make scan-shift-lrp_rx STAGE_DB=6_final.odb
-step scan_shift_lrp_top make scan-shift-lrp_top STAGE_DB=6_final.odb
+# The partition's final database is the one of its post-route ECO.
+rx_final=$PWD/build/lrp_rx/results/ihp-sg13g2/lrp_rx/eco/6_final.odb
+step scan_shift_lrp_rx make scan-shift-lrp_rx STAGE_DB=../eco/6_final.odb
+step scan_shift_lrp_top make scan-shift-lrp_top STAGE_DB=6_final.odb SHIFT_BLOCKS="--block lrp_rx=$rx_final"
 step xcheck make xcheck
+
+# ACROSS THE HIERARCHY
+step flat_checks make flat-checks
 
 # LAYOUT
 step trunk_report_lrp_rx make trunk-report-lrp_rx

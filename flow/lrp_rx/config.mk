@@ -75,6 +75,8 @@ export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # CLOCK TREE
+# Every clock gate driving more than one leaf group is cloned by placement before the tree.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/gate_split.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 100

@@ -1,9 +1,9 @@
 # PARTITION CLOCK BUFFERS
-# The tree builder leaves the partitions' clk pins on its macro branches, where one net
-# runs from a single buffer to three partitions. A buffer just south of each pin makes
-# those branches trunk nets, so the trunk rule reaches every partition.
+# A buffer just south of each partition's clk pin ends the partition trunk, so that the
+# trunk rule reaches every partition.
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
+set ::partition_buffers {}
 foreach pin [get_pins u_rx*/clk] {
   set name [get_full_name [get_cells -of_objects $pin]]
   set partition [$block findInst $name]
@@ -11,6 +11,138 @@ foreach pin [get_pins u_rx*/clk] {
   set y [expr {[[$partition getBBox] yMin] / double($unit) - 6.0}]
   insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pin -location [list $x $y] \
     -buffer_name ${name}_clk_buffer -net_name ${name}_clk_net
+  # insert_buffer appends a number to the name, so the buffer is found by its net.
+  set buffer [[[[$partition findITerm clk] getNet] getFirstOutput] getInst]
+  lappend ::partition_buffers [list $buffer $x $y]
 }
+
+# PARTITION TRUNK
+# The partitions' own trees take 1.4 to 1.75 ns at slow, so their pins must be reached well
+# ahead of the top's registers. The tree builder balances them with the top's SRAMs on one
+# macro tree, which reached them up to 0.3 ns apart and 1 ns late. They are therefore taken
+# off that tree and driven by a symmetric tree of their own from the clk port, with a buffer
+# about every 500 um, since a longer span costs more in slew than a buffer stage.
+foreach entry $::partition_buffers {
+  [[lindex $entry 0] findITerm A] disconnect
+}
+
+# SRAM CLOCKS
+# On the macro tree the top's SRAMs were clocked 1.4 ns before the registers at slow, which
+# cost the keystream input its budget into u_ks_ram. Each SRAM clock pin on clk joins the
+# nearest leaf of the register tree instead. Port B of the log RAM stays on ring_clk.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_leaf_\d+_clk_regs$} [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match *_CLK [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match *ring_clk* [[$driver getInst] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set nearest ""
+    set best 1e12
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $leaf
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm X] getNet]
+    utl::info FLW 995 "[$inst getName]/[[$iterm getMTerm] getName] on [$nearest getName], [expr {$best / $unit}] um away"
+  }
+}
+
+# Tree buffers left without a load are removed, leaves first.
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL"} {
+      set output [$inst findITerm Y]
+    }
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set found 1
+    }
+  }
+}
+
+proc place_trunk_buffer {name x y input} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  $inst setLocation [expr {int($x * $unit)}] [expr {int($y * $unit)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  return $net
+}
+
+set pins [lsort -real -index 1 $::partition_buffers]
+set row [expr {[lindex $pins 0 2] - 15.0}]
+set west [expr {([lindex $pins 0 1] + [lindex $pins 1 1]) / 2}]
+set east [expr {([lindex $pins 2 1] + [lindex $pins 3 1]) / 2}]
+set centre [expr {($west + $east) / 2}]
+set port_net [[$block findBTerm clk] getNet]
+set root_net [place_trunk_buffer partition_clock_root $centre 30.0 $port_net]
+set rise_net [place_trunk_buffer partition_clock_rise $centre [expr {($row + 30.0) / 2}] $root_net]
+set centre_net [place_trunk_buffer partition_clock_centre $centre $row $rise_net]
+set west_half [place_trunk_buffer partition_clock_west_half [expr {($west + $centre) / 2}] $row $centre_net]
+set east_half [place_trunk_buffer partition_clock_east_half [expr {($east + $centre) / 2}] $row $centre_net]
+set west_net [place_trunk_buffer partition_clock_west $west $row $west_half]
+set east_net [place_trunk_buffer partition_clock_east $east $row $east_half]
+foreach entry [lrange $pins 0 1] {
+  [[lindex $entry 0] findITerm A] connect $west_net
+}
+foreach entry [lrange $pins 2 3] {
+  [[lindex $entry 0] findITerm A] connect $east_net
+}
+global_connect
+utl::info FLW 994 "partition trunk built from the clk port, $removed unloaded tree buffers removed"
+
+# TOP TREE DELAY
+# The partitions' registers then sit about 0.45 ns after the top's at slow. One buffer
+# ahead of the tree builder's root moves the top's registers and SRAMs towards them.
+set roots {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm getIoType] eq "INPUT" && [[$iterm getInst] getName] ne "partition_clock_root"} {
+    lappend roots [get_pins [$iterm getName]]
+  }
+}
+insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $roots \
+  -buffer_name top_clock_delay -net_name top_clock_delay_net
 
 source [file join $::env(FLOW_SCRIPTS) post_cts.tcl]
