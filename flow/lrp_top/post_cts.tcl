@@ -29,7 +29,9 @@ foreach entry $::partition_buffers {
 # SRAM CLOCKS
 # On the macro tree the top's SRAMs were clocked 1.4 ns before the registers at slow, which
 # cost the keystream input its budget into u_ks_ram. Each SRAM clock pin on clk joins the
-# nearest leaf of the register tree instead. Port B of the log RAM stays on ring_clk.
+# nearest leaf of the register tree instead, if one is within 150 um. Port B of the log RAM
+# stays on ring_clk. A pin further away stays on the macro tree and is delayed below.
+set ::far_sram_pins {}
 set leaves {}
 foreach inst [$block getInsts] {
   if {[regexp {^clkbuf_leaf_\d+_clk_regs$} [$inst getName]]} {
@@ -59,6 +61,10 @@ foreach inst [$block getInsts] {
         set best $distance
         set nearest $leaf
       }
+    }
+    if {$best > 150 * $unit} {
+      lappend ::far_sram_pins [list [$inst getName]/[[$iterm getMTerm] getName] $x $y]
+      continue
     }
     $iterm disconnect
     $iterm connect [[$nearest findITerm X] getNet]
@@ -144,5 +150,29 @@ foreach iterm [$port_net getITerms] {
 }
 insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $roots \
   -buffer_name top_clock_delay -net_name top_clock_delay_net
+
+# FAR SRAM PINS
+# Buffers at the pin delay it to within 0.1 ns of the registers' mean arrival at the aged
+# corner, one at a time.
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+estimate_parasitics -placement
+set target [expr {[mean_clock_arrival clk aged] - 0.1}]
+foreach entry $::far_sram_pins {
+  lassign $entry name x y
+  set count 0
+  while {$count < 16} {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {$arrival >= $target} {
+      break
+    }
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $name] \
+      -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]] \
+      -buffer_name sram_clock_delay -net_name sram_clock_delay_net
+    estimate_parasitics -placement
+    incr count
+  }
+  utl::info FLW 996 "$name delayed by $count buffers to $arrival ns against [expr {$target + 0.1}] ns"
+}
 
 source [file join $::env(FLOW_SCRIPTS) post_cts.tcl]
