@@ -34,6 +34,7 @@ step xcheck make xcheck
 
 # ACROSS THE HIERARCHY
 step flat_checks make flat-checks
+step hier_check_tests make test-hier-checks
 
 # LAYOUT
 step trunk_report_lrp_rx make trunk-report-lrp_rx
