@@ -1,6 +1,7 @@
 # POST-ROUTE ECO
-# Repairs the routed partition at sign-off's parasitics and writes it as the ORFS variant eco,
-# which the top and sign-off read.
+# Repairs the routed partition at sign-off's parasitics and writes it as the ORFS variant eco.
+# Its first run left 87 clock nets open (runs/rx_route_3.rst), so neither the top nor
+# sign-off reads it yet.
 ECO_RESULTS = $(CURDIR)/build/$*/results/ihp-sg13g2/$*/eco
 .PHONY: eco-%
 eco-%: NUM_CORES = 8
@@ -13,7 +14,7 @@ eco-%: build/%/grade/grade.tcl
 
 # LAYOUT
 # A level without a GDS is built from synthesis to GDS. The top follows a newer partition.
-RX_FINAL_DIR := build/lrp_rx/results/ihp-sg13g2/lrp_rx/eco
+RX_FINAL_DIR := build/lrp_rx/results/ihp-sg13g2/lrp_rx/base
 TOP_FINAL_DIR := build/lrp_top/results/ihp-sg13g2/lrp_top/base
 
 $(RX_FINAL_DIR)/6_final.gds:
@@ -21,7 +22,6 @@ $(RX_FINAL_DIR)/6_final.gds:
 	$(MAKE) cts-lrp_rx
 	$(MAKE) route-lrp_rx
 	$(MAKE) final-lrp_rx
-	$(MAKE) eco-lrp_rx
 
 $(TOP_FINAL_DIR)/6_final.gds: $(RX_FINAL_DIR)/6_final.gds
 	$(MAKE) abstract-lrp_rx

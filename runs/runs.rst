@@ -98,3 +98,25 @@ router's own checker.
      - 0 (router); 774 M5.b (kit deck)
      - 934.56 x 1,122.66
      - rx_route_1.rst
+   * - rx-route-2
+     - 4dc62c8 (RTL of 2cbbc10)
+     - lrp_rx
+     - synthesis to GDS, signoff run in full
+     - +0.099 / -0.543 (sign-off, one detoured net)
+     - -0.586
+     - +0.007
+     - 0 (37.5% usage)
+     - 0 (router and kit deck)
+     - 934.08 x 1,122.66
+     - rx_route_2.rst
+   * - rx-gate-split
+     - ce4dbd9 (scratch area, placement of rx-route-2)
+     - lrp_rx
+     - clock tree with gate clones, routed, GDS
+     - flow +0.079 at global route
+     - not run
+     - not run
+     - 0 (39.7% usage)
+     - 0 (router)
+     - 934.08 x 1,122.66
+     - rx_gate_split.rst

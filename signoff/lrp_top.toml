@@ -4,7 +4,7 @@ patience = 3
 
 [vars]
 results = "build/lrp_top/results/ihp-sg13g2/lrp_top/base"
-partition = "build/lrp_rx/results/ihp-sg13g2/lrp_rx/eco"
+partition = "build/lrp_rx/results/ihp-sg13g2/lrp_rx/base"
 views = "build/lrp_rx/views"
 
 [files]

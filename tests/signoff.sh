@@ -26,9 +26,8 @@ for level in lrp_rx lrp_top; do
 done
 
 # SCAN AND RESET
-# The partition's final database is the one of its post-route ECO.
-rx_final=$PWD/build/lrp_rx/results/ihp-sg13g2/lrp_rx/eco/6_final.odb
-step scan_shift_lrp_rx make scan-shift-lrp_rx STAGE_DB=../eco/6_final.odb
+rx_final=$PWD/build/lrp_rx/results/ihp-sg13g2/lrp_rx/base/6_final.odb
+step scan_shift_lrp_rx make scan-shift-lrp_rx STAGE_DB=6_final.odb
 step scan_shift_lrp_top make scan-shift-lrp_top STAGE_DB=6_final.odb SHIFT_BLOCKS="--block lrp_rx=$rx_final"
 step xcheck make xcheck
 

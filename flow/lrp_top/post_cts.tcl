@@ -153,7 +153,7 @@ insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $roots \
 
 # FAR SRAM PINS
 # Buffers at the pin delay it to within 0.1 ns of the registers' mean arrival at the aged
-# corner, one at a time.
+# corner, one at a time. The BIST clock pins are not timed and get none.
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 estimate_parasitics -placement
@@ -163,7 +163,7 @@ foreach entry $::far_sram_pins {
   set count 0
   while {$count < 16} {
     set arrival [get_property [get_pins $name] arrival_max_rise]
-    if {$arrival >= $target} {
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6 || $arrival >= $target} {
       break
     }
     insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $name] \
