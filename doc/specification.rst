@@ -649,60 +649,59 @@ partitions count with their outlines. The core is rounded to whole sites
 Partition size
 --------------
 
-The figures below are from the first placement at ``NUM_BINS`` = 80
-(commit 4c6c10d).
+The figures below are those of the RTL freeze (see below), from the
+partition's floorplan at ``NUM_BINS`` = 80.
 
-* Cells, 16,243 without ABC's buffers, 323,373 um2
+* Cells, 16,252 without ABC's buffers, 335,766 um2
 * Two segment SRAMs, 186,361 um2
-* Core target, (323,373 + 186,361) / 0.52 = 980,258 um2
-* At 1:1.2 the core comes to 903.36 x 1,084.86 um (287 rows), which is
-  980,019 um2 and 52.01% utilization.
-* With the margins the die is 923.52 x 1,107.54 um.
+* Core target, (335,766 + 186,361) / 0.52 = 1,004,090 um2
+* At 1:1.2 the core comes to 913.92 x 1,099.98 um (291 rows), which is
+  1,005,294 um2 and 51.94% utilization.
+* With the margins the die is 934.08 x 1,122.66 um (1,048,654 um2).
 
 The two SRAMs stand upright, ``u_seg_ram0`` at R90 on the west edge and
 ``u_seg_ram1`` at MXR90 on the east edge. Both are flush with the north core
-edge, from y = 311.72 um up, with their pins facing the centre and a 12 um
-keep-out. That leaves 666 um between them (642 um inside the keep-outs) and
-300 um below them. Input, integrator and window logic sit along the south
-edge by the pins, the profile array in the middle, and first-path,
-demodulator and segment logic to the north between the SRAM pins. Every
-signal pin is on the south edge on Metal2 (155 pins on 903 um, about 5.8 um
-apart), with ``clk`` at x = 461.76 um, the centre.
+edge with their pins facing the centre and a 12 um keep-out. Input,
+integrator and window logic sit along the south edge by the pins, the profile
+array in the middle, and first-path, demodulator and segment logic to the
+north between the SRAM pins. Every signal pin is on the south edge on
+Metal2, with ``clk`` at x = 467.04 um, the centre.
 
 Top size
 --------
 
-The top's figures follow its first floorplan and placement (``outline.txt``
-in the floorplan reports of ``lrp_top``). The top flow has not yet run past
-placement.
-
-* Own cells, 14,621 without ABC's buffers, 228,473 um2
-* ``u_ks_ram`` about 93,200 um2, ``u_capture_ram`` 49,500 um2 and
-  ``u_log_ram`` 96,300 um2, together 238,936 um2
-* Four partition outlines, 4 x 923.52 x 1,107.54 = 4,091,341 um2
-* Core target, (228,473 + 4,330,277) / 0.52 = 8,766,827 um2
-* At 2:1 the core comes to 4,200.00 x 2,086.56 um (552 rows), which is
-  8,763,552 um2 and 52.02% utilization.
-* With the margins the die is 4,220.16 x 2,109.24 um.
+* Own cells, 14,470 without ABC's buffers, 227,744 um2
+* ``u_ks_ram``, ``u_capture_ram`` and ``u_log_ram``, together 238,936 um2
+* Four partition outlines, 4 x 1,048,654 = 4,194,617 um2
+* Core target, (227,744 + 4,433,553) / 0.52 = 8,964,031 um2
+* At 2:1 the core comes to 4,246.56 x 2,109.24 um (558 rows), which is
+  8,957,014 um2 and 52.04% utilization.
+* With the margins the die is 4,266.72 x 2,131.92 um (9,096,306 um2).
 
 The four partitions stand in one row along the north edge, 0 to 3 from west
 to east, flush with the north and east core edges, with plain channels of
-49.92 um. Their lower left corners are at y = 990.36 um and at x = 366.24,
-1,339.68, 2,313.12 and 3,286.56 um. The row takes 3,843.84 um and leaves a
-strip 979 um deep to the south for the top's own logic. Every sample bus
-runs straight north from its pins to its partition, and no SRAM stands in a
-bus column.
+49.92 um. Their lower left corners are at y = 997.92 um and at x = 370.56,
+1,354.56, 2,338.56 and 3,322.56 um. The row leaves a strip 987 um deep to the
+south for the top's own logic. Every sample bus runs straight north from its
+pins to its partition, and no SRAM stands in a bus column.
 
-The west end keeps a column 356 um wide for the ring side. ``u_log_ram``
-stands upright (R90) in the south-west corner and ``u_capture_ram`` above it
-at y = 816.48 um, both with their pins facing east, and the ring pins enter
-on the west edge in the 100 um gap between them. ``u_ks_ram`` stands upright
-(R90) against the south edge at x = 1,612.32 um, just east of the sample bus
-column of ``u_rx1``, with its pins facing east towards the scheduler. The
-combiner, verifier, EDLC and timestamp sit at the centre of the strip.
+The west end keeps a column for the ring side. ``u_log_ram`` stands upright
+(R90) in the south-west corner and ``u_capture_ram`` above it at
+y = 816.48 um, both with their pins facing east, and the ring pins enter on
+the west edge in the gap between them. ``u_ks_ram`` stands upright (R90)
+against the south edge at x = 1,629.60 um, just east of the sample bus column
+of ``u_rx1``, with its pins facing east towards the scheduler. The combiner,
+verifier, EDLC and timestamp sit at the centre of the strip. The 20 ring pins
+are on the west edge and the other pins on the south edge, with ``clk`` at
+the centre.
 
-The top has 312 pins. The 20 ring pins are on the west edge and the other 292
-on the south edge, with ``clk`` at x = 2,110.08 um, the centre.
+RTL freeze
+----------
+
+The RTL is frozen at commit 491cd9a with ``NUM_BINS`` = 80. Synthesis gives
+16,252 partition cells and 14,470 top cells without ABC's buffers, and the
+outlines above follow from 52% starting utilization. A later RTL change needs
+a reason from a report, a review finding or a failing test.
 
 
 Power grid

@@ -64,6 +64,12 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib", aged_1p08V_125C = "build/grade/RM_IHPSG13_2P_256x32_c2_bm_bist_aged_1p08V_125C.lib" }
 
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["rng_reason[5]"]
+reason = "bit 5 of the result reason is reserved and always 0, as the interface document gives it"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -89,6 +95,11 @@ reason = "outside pins, asserted asynchronously and released through a two-flop 
 scheme = "synchroniser"
 from = ["u_main_reset.stage2"]
 reason = "the synchronised main reset is brought into the ring domain through lib_sync and applied there synchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_reset.stage2"]
+reason = "the synchronised ring reset is brought into the main domain through lib_sync and applied there synchronously"
 
 # HANDSHAKES
 [[crossing]]

@@ -111,7 +111,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export LEVEL_SDC = $(PROJECT_DIR)/constraints/lrp_top.sdc
 export GRADE_TCL = $(GRADE_DIR)/grade.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# Sign-off found input-to-SRAM hold 0.15 ns worse than the flow after routing (top-route-3).
+export HOLD_SLACK_MARGIN = 0.2
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl

@@ -30,7 +30,8 @@ foreach entry $::partition_buffers {
 # On the macro tree the top's SRAMs were clocked 1.4 ns before the registers at slow, which
 # cost the keystream input its budget into u_ks_ram. Each SRAM clock pin on clk joins the
 # nearest leaf of the register tree instead, if one is within 150 um. Port B of the log RAM
-# stays on ring_clk. A pin further away stays on the macro tree and is delayed below.
+# stays on ring_clk, and the BIST clock pins are tied low. A pin further away stays on the
+# macro tree and is delayed below.
 set ::far_sram_pins {}
 set leaves {}
 foreach inst [$block getInsts] {
@@ -44,7 +45,7 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![string match *_CLK [[$iterm getMTerm] getName]]} {
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![string match *_CLK [[$iterm getMTerm] getName]]} {
       continue
     }
     set driver [$net getFirstOutput]
@@ -153,7 +154,7 @@ insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $roots \
 
 # FAR SRAM PINS
 # Buffers at the pin delay it to within 0.1 ns of the registers' mean arrival at the aged
-# corner, one at a time. The BIST clock pins are not timed and get none.
+# corner, one at a time.
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 estimate_parasitics -placement

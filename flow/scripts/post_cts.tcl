@@ -3,15 +3,27 @@
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 
-# SCAN OUTPUT BUFFERS
-# Scan stitching after placement leaves each scan_out port on a flop output with no port buffer.
-# The new names carry no brackets, which sign-off's parasitics would not match.
+# SCAN PORT BUFFERS
+# Scan stitching after placement leaves each scan_out port on a flop output, and can leave a
+# scan_in port straight on a flop, with no port buffer. The new names carry no brackets,
+# which sign-off's parasitics would not match.
 foreach bterm [[ord::get_db_block] getBTerms] {
   set name [$bterm getName]
+  set base [regsub -all {[][]} $name _]
   if {[string match scan_out* $name]} {
-    set base [regsub -all {[][]} $name _]
     insert_buffer -buffer_cell sg13g2_buf_4 -net [[$bterm getNet] getName] \
       -buffer_name ${base}buffer -net_name ${base}port
+  } elseif {[string match scan_in* $name]} {
+    set direct {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {![regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
+        lappend direct [get_pins [$iterm getName]]
+      }
+    }
+    if {[llength $direct] > 0} {
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $direct \
+        -buffer_name ${base}buffer -net_name ${base}port
+    }
   }
 }
 
