@@ -98,7 +98,7 @@ tm2-spacing:
 
 ir-sum:
 	mkdir -p build/lrp_top/reports
-	$(PYTHON) tests/ir_sum.py --partition build/signoff/lrp_rx --top build/signoff/lrp_top \
+	$(PYTHON) tests/ir_sum.py --partition $(RX_SIGNOFF) --top $(TOP_SIGNOFF) \
 	  --report build/lrp_top/reports/ir_sum.txt
 
 test-layout-checks:
@@ -108,6 +108,8 @@ test-layout-checks:
 # Sign-off's netlists and parasitics of both levels, timed flat at every corner and mode. The
 # sessions run once under flat-checks and are judged again for skew and clock slew.
 FLAT_OUT = build/hier_checks/signoff
+TOP_SIGNOFF ?= build/signoff/lrp_top
+RX_SIGNOFF ?= build/signoff/lrp_rx
 FLAT_CORNERS = slow_1p08V_125C aged_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 FLAT_SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 FLAT_LIBS = \
@@ -116,9 +118,9 @@ FLAT_LIBS = \
   --lib fast_1p32V_m40C=$(KIT_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach sram,$(FLAT_SRAMS),--lib fast_1p32V_m40C=$(SRAM_LIB_DIR)/$(sram)_fast_1p32V_m55C.lib) \
   $(foreach lib,sg13g2_stdcell $(FLAT_SRAMS),--lib aged_1p08V_125C=build/grade/$(lib)_aged_1p08V_125C.lib)
-FLAT_ARGS = --top-netlist build/signoff/lrp_top/layout/final.v --block-netlist build/signoff/lrp_rx/layout/final.v \
-  $(foreach corner,$(FLAT_CORNERS),--top-spef $(corner)=build/signoff/lrp_top/parasitics/$(corner).spef \
-    --block-spef $(corner)=build/signoff/lrp_rx/parasitics/$(corner).spef) \
+FLAT_ARGS = --top-netlist $(TOP_SIGNOFF)/layout/final.v --block-netlist $(RX_SIGNOFF)/layout/final.v \
+  $(foreach corner,$(FLAT_CORNERS),--top-spef $(corner)=$(TOP_SIGNOFF)/parasitics/$(corner).spef \
+    --block-spef $(corner)=$(RX_SIGNOFF)/parasitics/$(corner).spef) \
   --sdc func=constraints/lrp_top.func.sdc --sdc shift=constraints/lrp_top.shift.sdc $(FLAT_LIBS)
 
 .PHONY: flat-checks test-hier-checks

@@ -120,3 +120,36 @@ router's own checker.
      - 0 (router)
      - 934.08 x 1,122.66
      - rx_gate_split.rst
+   * - rx-route-3
+     - 0a880f6 (placement of rx-route-2)
+     - lrp_rx
+     - clock gate clones, routed, GDS, signoff run in full; ECO variant made and rejected
+     - +0.624 / +0.048 (sign-off)
+     - 0
+     - +0.011
+     - 0 (40.6% usage)
+     - 0 (router and kit deck)
+     - 934.08 x 1,122.66
+     - rx_route_3.rst
+   * - top-route-3
+     - 0a880f6 (RTL of 491cd9a)
+     - lrp_top
+     - synthesis to GDS, signoff run in full
+     - +0.123 / -0.594 (sign-off)
+     - -6.701
+     - -0.086 (25 endpoints)
+     - 0 (7.1% usage)
+     - 0 (router and kit deck)
+     - 4,266.72 x 2,131.92
+     - top_route_3.rst
+   * - top-route-4
+     - c749865 (RTL of 491cd9a)
+     - lrp_top
+     - synthesis to GDS without repair after global route, signoff run in full
+     - +0.068 / -0.603 (sign-off)
+     - -1.377
+     - -0.125 (7 endpoints)
+     - 0 (7.1% usage)
+     - 0 (router)
+     - 4,266.72 x 2,131.92
+     - top_route_4.rst

@@ -117,6 +117,9 @@ export HOLD_SLACK_MARGIN = 0.2
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route.tcl
 export TRUNK_LAYERS = Metal4-Metal5
+# The repair after global routing stops with GRT-0232 in its incremental routes, one gcell one
+# track over, so the top keeps the repair of the tree stage only (top-route-4).
+export SKIP_INCREMENTAL_REPAIR = 1
 # Placement reads SLEW_MARGIN and CAP_MARGIN too, so global_route.tcl sets them for routing only.
 export ROUTE_SLEW_MARGIN = 30
 export ROUTE_CAP_MARGIN = 20
