@@ -141,8 +141,14 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $crossing_bound
 # The armed configuration is written only ahead of its toggle, and the toggle passes three clk
 # flops before the arm event takes the data, so the configuration gets two clk periods. The
-# toggles and the reset keep one, which keeps every toggle behind its reset.
-set_max_delay -ignore_clock_latency -from [get_cells {u_ring_node.held_*}] -to [get_clocks clk] \
-    [expr {2 * $crossing_bound}]
+# toggles and the reset keep one, which keeps every toggle behind its reset. Scan insertion at
+# the floorplan replaces the registers, and write_sdc then emits an empty -from, so the flow
+# takes the exception only once the tree is built.
+set held_configuration [get_cells -quiet {u_ring_node.held_*}]
+if {[llength $held_configuration] > 0
+    && ($::constraint_mode ne "flow" || ([info exists ::clock_tree_built] && $::clock_tree_built))} {
+    set_max_delay -ignore_clock_latency -from $held_configuration -to [get_clocks clk] \
+        [expr {2 * $crossing_bound}]
+}
 # Every clk flop fed from ring_clk is a synchroniser or waits for one, so hold is not checked.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
