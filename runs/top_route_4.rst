@@ -1,7 +1,7 @@
 top-route-4: the top rebuilt with the answers to its first sign-off
 ====================================================================
 
-The top was rebuilt from synthesis with the flow and constraints of c749865
+The top was rebuilt from synthesis with the flow of c749865 and the constraints of 6902536
 and the views of rx-route-3, in a work area of its own so that top-route-3's
 sign-off could finish, then moved to ``build/lrp_top``. Sign-off ran as
 ``signoff run signoff/lrp_top.toml --record --out build/so_top4``.

@@ -73,3 +73,15 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the top's synchronised main reset, synchronised again by u_reset_sync so all partitions leave reset together"
+
+# OUTLINE AT RTL FREEZE
+# 52% starting utilization at NUM_BINS 80 (specification, Floorplan)
+[[goal]]
+figure = "die_width_um"
+min = 934.07
+max = 934.09
+
+[[goal]]
+figure = "die_height_um"
+min = 1122.65
+max = 1122.67

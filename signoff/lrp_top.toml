@@ -127,3 +127,15 @@ reason = "verdict, arm time and capture word stay in main registers until the ri
 scheme = "synchroniser"
 from = ["log_pointer_gray"]
 reason = "Gray-coded log write pointer, one bit changes per word written"
+
+# OUTLINE AT RTL FREEZE
+# 52% starting utilization with the partitions' outlines (specification, Floorplan)
+[[goal]]
+figure = "die_width_um"
+min = 4266.71
+max = 4266.73
+
+[[goal]]
+figure = "die_height_um"
+min = 2131.91
+max = 2131.93

@@ -9,23 +9,23 @@ and is built for AEC-Q100 Grade 1 on IHP SG13G2 at 140 MHz with OpenROAD-flow-sc
 
 ![lrp_top after routing](runs/pictures/lrp_top_route.png)
 
-*lrp_top after detailed routing (run top-route-4 in runs/runs.rst, flow of c749865, RTL of
+*lrp_top after detailed routing (run top-route-4 in runs/runs.rst, flow of c749865 and 6902536, RTL of
 491cd9a): the four partitions along the north edge as macros, the log and capture SRAMs at the west
 end by the ring pins, the keystream SRAM by its pins, the sample buses running north from the south
 edge. The routed partition is in runs/pictures/lrp_rx_route.png.*
 
-The design is **not signed off**. Both levels are taken from synthesis to GDS by `make` (runs rx-route-3 and top-route-3 in
-runs/runs.rst). `signoff run` has run in full at both levels and the project's own checks have
-run on those layouts. The partition misses only the data-net slew limit (12 pins at slow, 28 at
-aged, worst 0.96 ns) and the trunk report's pin-access distance. The top misses setup at the aged
-corner, hold into two SRAMs, the skew limit through the hierarchy and a few structural items; the
-fixes for the latter are committed but their top run had not finished (top-route-4). Every miss
-stands in `signoff/pending` with its figure, and the open items are listed below.
+The design is **not signed off**. Both levels are taken from synthesis to GDS by `make` (runs
+rx-route-3 and top-route-4 in runs/runs.rst). `signoff run` has run in full at both levels and the
+project's own checks have run on those layouts. The partition misses only the data-net slew limit
+(12 pins at slow, 28 at aged, worst 0.96 ns) and the trunk report's pin-access distance. The top
+misses setup at the aged corner in one scheduler path, hold into port B of the log RAM, the slew of
+one output, and the skew limit through the hierarchy. Every miss stands in `signoff/pending` with
+its figure, and the open items are listed below.
 
 ## Targets and measured results
 
 Partition figures are from rx-route-3 (flow of 0a880f6, RTL of 491cd9a) and top figures from
-top-route-4 (flow of c749865, same RTL), both by `signoff run` unless a row says otherwise. "Flat"
+top-route-4 (flow of c749865 and 6902536, same RTL), both by `signoff run` unless a row says otherwise. "Flat"
 figures are `make flat-checks` on both levels' sign-off netlists and SPEFs.
 
 | Target | Specification | Measured | Run |
@@ -43,11 +43,11 @@ figures are `make flat-checks` on both levels' sign-off netlists and SPEFs.
 | Channels between partitions | at most 50 um | 49.92 um | top-route-4 |
 | Pins | wide buses south in the AFE and security engine order, ring west | as specified; the partition is checked by `tests/check_floorplan.py` in CI | rx-route-3, top-route-4 |
 | Layers | partition signals Metal1 to Metal5, grid Metal5 and TopMetal1; top up to TopMetal1, TopMetal2 for power | as specified; sign-off routing and grid checks pass at both levels | rx-route-3, top-route-4 |
-| Clock trunks | Metal4 and Metal5, double width and spacing | every trunk net has the rule (892 in the partition, 280 at the top); Metal4 and Metal5 trunk wire all at 0.4 um; 854 (partition) and 99 (top-route-3) Metal2 and Metal3 stubs lie more than 3 um from a pin | rx-route-3, top-route-3 (`make trunk-report-LEVEL`) |
+| Clock trunks | Metal4 and Metal5, double width and spacing | every trunk net has the rule (892 in the partition, 280 at the top); Metal4 and Metal5 trunk wire all at 0.4 um; 854 (partition) and 99 (top) Metal2 and Metal3 stubs lie more than 3 um from a pin | rx-route-3, top-route-4 (`make trunk-report-LEVEL`) |
 | Clock skew through the hierarchy | 0.7 ns | flat 0.810 ns slow, 0.887 aged, 0.521 typical, 0.346 fast; `u_log_ram/A_CLK` is the earliest pin | top-route-4, flat |
 | Clock slew | 150 ps at typical on register clock pins, 0.35 ns at every tree pin | lrp_rx 87 ps, lrp_top within 150 ps (151 ps in top-route-3); flat at every tree pin 0.267 ns worst (aged), pass | rx-route-3, top-route-4, flat |
 | Data-net slew | 0.8 ns | lrp_rx 12 pins over at slow (0.89 ns), 28 at aged (0.96 ns); lrp_top 5 at slow, 8 at aged (`rng_reason[4]`, 1.03 ns) | rx-route-3, top-route-4 |
-| TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide for over 50 um | no TopMetal2 line is wider than 4.8 um; pass | top-route-3 (`make tm2-spacing`) |
+| TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide for over 50 um | no TopMetal2 line is wider than 4.8 um; pass | top-route-4 (`make tm2-spacing`) |
 | Static IR drop | 3% per rail over both levels | partition 0.035% (0.42 mV); top and the sum in the top's sign-off record | rx-route-3, top-route-3 |
 | DRC and LVS | kit decks, no waiver | partition 0 DRC, LVS pass; top 0 DRC and LVS pass in top-route-3 | rx-route-3, top-route-3 |
 | Partition cells | about 16,000 | 16,252 at NUM_BINS 80, without ABC's buffers | RTL freeze |
@@ -91,27 +91,25 @@ report, a review finding or a failing test.
 
 ## What is open
 
+Every item stands in `signoff/pending` with its figure.
+
 - lrp_rx: 12 pins over the 0.8 ns data-net slew limit at slow and 28 at aged. The post-route
   repair stage (`make eco-lrp_rx`, `flow/scripts/eco.tcl`) clears most of them but left 87 clock nets
   open and 174 Min_Area markers in its first run, so it is not in the chain (runs/rx_route_3.rst).
+- lrp_top, aged setup: -0.603 ns on 8 endpoints, from the synchronised ring reset into the 37-bit
+  add of `u_scheduler.late_diff` at evaluation step 18. Splitting the add over two steps needs an
+  RTL change after the freeze, with its reason from top-route-4.
+- lrp_top, hold into port B of `u_log_ram` (-0.184 ns at slow, -0.125 ns at fast) and the slew of
+  `rng_reason[4]` (1.03 ns at aged). The repair after global routing, which would treat both,
+  stopped on GRT-0232 in its incremental routes and is skipped at the top (runs/top_route_4.rst).
+- Skew through the hierarchy: 0.810 ns at slow and 0.887 ns at aged against 0.7 ns. The log RAM's
+  clock pin, delayed by six buffers to the registers' mean at the tree stage, arrives earliest
+  after routing.
 - Trunk report: every trunk net carries the double-width rule, but Metal2 and Metal3 stubs of up to
   48 um between gate clones or buffers and their neighbours exceed the 3 um pin-access distance
   (854 in the partition, 99 at the top).
-- lrp_top, top-route-3: aged setup (-0.594 ns on the ring-to-main crossing, now bounded at two clk
-  periods; flat -0.494 ns from the synchronised ring reset into `u_scheduler.late_diff`), hold into
-  `u_ks_ram` and `u_capture_ram` (-0.146 ns at slow, -0.086 ns at fast), 6 data pins over 0.8 ns
-  at aged, one register clock pin at 151 ps at typical, and the partition LEF that the layout was
-  placed with differing from the current view. The structural misses of that run (tied BIST clock
-  pins put on clock leaves, an unbuffered `scan_in[1]`, the unlisted ring reset crossing, the
-  reserved `rng_reason[5]`) are fixed in c749865; the top rebuilt with those fixes (top-route-4)
-  congested in the repair after global routing and was routed without it, and its sign-off had not
-  run when this was written.
-- Skew through the hierarchy: 0.809 ns at slow and 0.888 ns at aged against 0.7 ns. The log RAM's
-  clock pin, delayed by six buffers to the registers' mean at placement, arrives earliest after
-  routing.
-- `u_scheduler.late_diff`: the 37-bit add at evaluation step 18, behind the synchronised ring
-  reset, is the top's deepest clk path at the aged corner. Splitting it over two steps needs an
-  RTL change, with its reason from top-route-3.
+- The top's DRC deck result is that of top-route-3 (0 markers, 52 minutes); see
+  runs/top_route_4_signoff.txt for the run of the landed database.
 - The top has 14,470 cells against an estimate of 12,500.
 - Three partition mutant survivors and one top survivor remain (runs/ci_mutants.rst); 55 stuck-at-1
   terms of `lane_wins` are not caught by the noise-lane cases.
