@@ -3,11 +3,11 @@ Bateleur-LRP integration
 ========================
 
 ``lrp_top`` is delivered as one hard macro with its four receive partitions
-inside. Its outline at the first placement is 4,220.16 x 2,109.24 um, as
-given in ``outline.txt`` in the floorplan reports of ``lrp_top``. The top
-flow has not yet run past placement, so the outline can still change. The
+inside. Its outline, fixed at RTL freeze, is 4,266.72 x 2,131.92 um. The
 block routes signals up to TopMetal1 and carries its supply straps on
-TopMetal2. The ports, registers and result formats are specified in
+TopMetal2. ``make handoff`` writes its views under ``build/handoff/lrp_top``:
+GDS, abstract LEF, netlist, the SDC of each mode, and a Liberty view and an
+extracted SPEF for each corner. The ports, registers and result formats are specified in
 the interface document (*Bateleur-LRP interface*), and these notes give what
 the chip must provide around the block.
 
@@ -32,9 +32,10 @@ Clocks
      - 25 MHz
      - Supplied by the tester, with ``scan_en`` and ``test_mode`` high
 
-The block balances its own tree to 0.7 ns of skew from its ``clk`` pin. The
-insertion delay from that pin is given in the block's Liberty views, and the
-chip's tree should balance to it.
+The block balances its own tree from its ``clk`` pin, with a skew target of
+0.7 ns through the hierarchy (0.887 ns at the aged corner in the last run, an
+open item). The insertion delay from that pin is given in the block's
+Liberty views, and the chip's tree should balance to it.
 
 
 Resets
