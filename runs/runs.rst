@@ -121,7 +121,7 @@ router's own checker.
      - 934.08 x 1,122.66
      - rx_gate_split.rst
    * - rx-route-3
-     - 0a880f6 (placement of rx-route-2)
+     - ce4dbd9 (placement of rx-route-2)
      - lrp_rx
      - clock gate clones, routed, GDS, signoff run in full; ECO variant made and rejected
      - +0.624 / +0.048 (sign-off)

@@ -6,7 +6,8 @@ unchanged in the partition since) through ``make cts-lrp_rx route-lrp_rx
 final-lrp_rx`` with the flow of ce4dbd9, on eight threads, and then through
 ``make eco-lrp_rx``. Sign-off ran in full on the base database with
 ``signoff run signoff/lrp_rx.toml --record``, which wrote the partition's row
-of ``runs/signoff.csv``.
+of ``runs/signoff.csv``. The removal of rebuffer runs ahead of the repair
+after the tree (0a880f6) came later and has not run on the partition.
 
 Clock tree and trunks
 ---------------------
@@ -56,11 +57,12 @@ Sign-off of the base database
      - 23,448
      - 23,761
 
-Every check passes but ``electrical`` (slew), so with the pending list
-corrected the verdict is SIGNOFF OPEN. The run itself ended FAIL, because a
-pending row for fanout had nothing under it: the three fanout misses that the
-ECO stage's own extraction reported are not misses at sign-off. The row was
-removed afterwards.
+Every check passes but ``electrical`` (slew). The first run ended FAIL,
+because a pending row for fanout had nothing under it: the three fanout
+misses that the ECO stage's own extraction reported are not misses at
+sign-off. With the row removed, the rerun (``--out
+build/signoff/lrp_rx_rerun --record``) ended SIGNOFF OPEN, with 27 checks
+passing and the slew items open (runs/rx_route_3_signoff.txt).
 
 The post-route ECO
 ------------------

@@ -24,7 +24,7 @@ its figure, and the open items are listed below.
 
 ## Targets and measured results
 
-Partition figures are from rx-route-3 (flow of 0a880f6, RTL of 491cd9a) and top figures from
+Partition figures are from rx-route-3 (flow of ce4dbd9, partition RTL unchanged since 2cbbc10) and top figures from
 top-route-4 (flow of c749865 and 6902536, same RTL), both by `signoff run` unless a row says otherwise. "Flat"
 figures are `make flat-checks` on both levels' sign-off netlists and SPEFs.
 
