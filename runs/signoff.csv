@@ -16,16 +16,16 @@ lrp_rx,timed_endpoints,28996
 lrp_rx,wire_length_um,1.63016e+06
 lrp_top,bench_sample_words_per_cycle,4
 lrp_top,bench_timestamp_latency_cycles,10
-lrp_top,cell_area_um2,364199
+lrp_top,cell_area_um2,383629
 lrp_top,core_area_um2,8.95701e+06
 lrp_top,die_area_um2,9.09631e+06
-lrp_top,excepted_endpoints,4766
-lrp_top,exceptions,12
-lrp_top,hold_slack_ns,-0.145977
-lrp_top,max_delays_ns,47.14
+lrp_top,excepted_endpoints,5542
+lrp_top,exceptions,13
+lrp_top,hold_slack_ns,-0.18366
+lrp_top,max_delays_ns,61.42
 lrp_top,period_ns,7.14
-lrp_top,power_mw,27.8587
-lrp_top,setup_slack_ns,-0.593743
+lrp_top,power_mw,171.501
+lrp_top,setup_slack_ns,-0.602969
 lrp_top,synth_cells,15608
-lrp_top,timed_endpoints,14098
-lrp_top,wire_length_um,1.69795e+06
+lrp_top,timed_endpoints,14099
+lrp_top,wire_length_um,1.71433e+06

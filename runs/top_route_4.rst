@@ -47,9 +47,12 @@ Results
    * - Register clock slew at typical
      - 151 ps
      - within 150 ps
-   * - DRC (kit deck)
-     - 0
-     - see the sign-off excerpt
+   * - DRC (kit deck), LVS, static IR drop
+     - 0, pass, 0.062%
+     - 0, pass, 0.045%
+   * - Verdict
+     - FAIL, 9 checks failing
+     - FAIL on slack, electrical and levels, 27 checks passing
    * - Global route
      - repaired, no overflow
      - not repaired, no overflow at 7.1%
@@ -60,6 +63,12 @@ ring reset ``u_cdc.u_ring_reset_sync.q`` into ``u_scheduler.late_diff``, a
 which failed top-route-3, now passes at its two-period bound. The hold misses
 into port B of ``u_log_ram`` and the slew on ``rng_reason[4]`` are what the
 skipped repair after global routing would have treated.
+
+The ``levels`` item failed because the partition's report then said FAIL.
+After the partition's rerun ended OPEN, ``--only levels`` reads it as open
+(runs/top_route_4_signoff.txt). Flat timing, skew through the hierarchy and
+clock slew are in runs/top_route_4_flat.txt, and ``make ir-sum`` on these two
+runs gives 0.056% (VDD) and 0.067% (VSS) at the partitions' supply pins.
 
 Still open
 ----------

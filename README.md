@@ -48,13 +48,13 @@ figures are `make flat-checks` on both levels' sign-off netlists and SPEFs.
 | Clock slew | 150 ps at typical on register clock pins, 0.35 ns at every tree pin | lrp_rx 87 ps, lrp_top within 150 ps (151 ps in top-route-3); flat at every tree pin 0.267 ns worst (aged), pass | rx-route-3, top-route-4, flat |
 | Data-net slew | 0.8 ns | lrp_rx 12 pins over at slow (0.89 ns), 28 at aged (0.96 ns); lrp_top 5 at slow, 8 at aged (`rng_reason[4]`, 1.03 ns) | rx-route-3, top-route-4 |
 | TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide for over 50 um | no TopMetal2 line is wider than 4.8 um; pass | top-route-4 (`make tm2-spacing`) |
-| Static IR drop | 3% per rail over both levels | partition 0.035% (0.42 mV); top and the sum in the top's sign-off record | rx-route-3, top-route-3 |
-| DRC and LVS | kit decks, no waiver | partition 0 DRC, LVS pass; top 0 DRC and LVS pass in top-route-3 | rx-route-3, top-route-3 |
+| Static IR drop | 3% per rail over both levels | partition 0.035% (0.42 mV), top 0.045% (0.54 mV); sum at the partitions' supply pins 0.056% (VDD) and 0.067% (VSS), `make ir-sum` pass | rx-route-3, top-route-4 |
+| DRC and LVS | kit decks, no waiver | partition 0 DRC, LVS pass; top 0 DRC (58 minutes for the deck), LVS pass | rx-route-3, top-route-4 |
 | Partition cells | about 16,000 | 16,252 at NUM_BINS 80, without ABC's buffers | RTL freeze |
 | Top cells | about 12,500 | 14,470 without ABC's buffers (16% over; not padded or cut) | RTL freeze |
 | Coverage | 90% of lines and branches at each level | lrp_rx 100% / 99.5%, lrp_top 99.9% / 97.7%; in CI | CI |
 | Mutants | 85% of 30, 70% of 20 in control | lrp_top 30 of 30, 17 of 20; lrp_rx 28 of 30, 17 of 20 | runs/ci_mutants.rst |
-| Sign-off | SIGNOFF PASS at both levels | not reached (see Open) | rx-route-3, top-route-4 |
+| Sign-off | SIGNOFF PASS at both levels | lrp_rx SIGNOFF OPEN (slew); lrp_top SIGNOFF FAIL on slack, electrical and levels, 27 checks passing; excerpts in runs/rx_route_3_signoff.txt and runs/top_route_4_signoff.txt | rx-route-3, top-route-4 |
 
 ## RTL freeze
 
@@ -108,8 +108,10 @@ Every item stands in `signoff/pending` with its figure.
 - Trunk report: every trunk net carries the double-width rule, but Metal2 and Metal3 stubs of up to
   48 um between gate clones or buffers and their neighbours exceed the 3 um pin-access distance
   (854 in the partition, 99 at the top).
-- The top's DRC deck result is that of top-route-3 (0 markers, 52 minutes); see
-  runs/top_route_4_signoff.txt for the run of the landed database.
+- The top's `levels` item is open because the partition's own sign-off is OPEN.
+- `make signoff` has not been run end to end in one invocation. Each of its steps was run on the
+  landed databases (the sign-off runs, `make flat-checks`, the scan shifts, `make xcheck`, the trunk
+  report, TopMetal2 spacing and the IR-drop sum).
 - The top has 14,470 cells against an estimate of 12,500.
 - Three partition mutant survivors and one top survivor remain (runs/ci_mutants.rst); 55 stuck-at-1
   terms of `lane_wins` are not caught by the noise-lane cases.
