@@ -53,7 +53,7 @@ figures are `make flat-checks` on both levels' sign-off netlists and SPEFs.
 | Partition cells | about 16,000 | 16,252 at NUM_BINS 80, without ABC's buffers | RTL freeze |
 | Top cells | about 12,500 | 14,470 without ABC's buffers (16% over; not padded or cut) | RTL freeze |
 | Coverage | 90% of lines and branches at each level | lrp_rx 100% / 99.5%, lrp_top 99.9% / 97.7%; in CI | CI |
-| Mutants | 85% of 30, 70% of 20 in control | lrp_top 30 of 30, 17 of 20; lrp_rx 28 of 30, 17 of 20 | runs/ci_mutants.rst |
+| Mutants | 85% of 30, 70% of 20 in control | lrp_top 30 of 30, 16 of 20; lrp_rx 28 of 30, 17 of 20 | top-route-4, rx-route-3 |
 | Sign-off | SIGNOFF PASS at both levels | lrp_rx SIGNOFF OPEN (slew); lrp_top SIGNOFF FAIL on slack, electrical and levels, 27 checks passing; excerpts in runs/rx_route_3_signoff.txt and runs/top_route_4_signoff.txt | rx-route-3, top-route-4 |
 
 ## RTL freeze
@@ -113,8 +113,9 @@ Every item stands in `signoff/pending` with its figure.
   landed databases (the sign-off runs, `make flat-checks`, the scan shifts, `make xcheck`, the trunk
   report, TopMetal2 spacing and the IR-drop sum).
 - The top has 14,470 cells against an estimate of 12,500.
-- Three partition mutant survivors and one top survivor remain (runs/ci_mutants.rst); 55 stuck-at-1
-  terms of `lane_wins` are not caught by the noise-lane cases.
+- Mutant survivors: in the last sign-off runs the partition caught 28 of 30 and 17 of 20 in
+  control logic, the top 30 of 30 and 16 of 20. The known survivors and their reasons are in
+  runs/ci_mutants.rst; 55 stuck-at-1 terms of `lane_wins` are not caught by the noise-lane cases.
 
 ## Using it
 
