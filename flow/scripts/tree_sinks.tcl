@@ -1,9 +1,50 @@
 # STRAY TREE SINKS
 # The tree builder can hang a register straight on an upper tree net (u_combiner.input_late[25]
 # on a 1.4 mm net in top-route-7, 151.5 ps of clock slew at typical against 150). Each register
-# on a net that also drives tree buffers moves to the nearest leaf below that net with a free
-# load, within 150 um, so upper nets drive buffers only. Only leaves of the same subtree are
-# taken: the first version took any leaf and put ring_clk registers on clk leaves.
+# on a net that also drives tree buffers moves to the nearest register leaf of its own clock
+# root with a free load, within 150 um, so upper nets drive buffers only.
+# The candidates are the leaves below the register's clock root (the first net up the tree
+# that a port, a clock gate or a hardened block drives), so that no register changes clock:
+# the first version took any leaf and put ring_clk registers on clk leaves. Of those, only
+# leaves that already drive registers and no clock gate or macro are taken: the second
+# version took leaves of the same subtree, and on the partition that put 5 registers that
+# the tree builder had left on the macro tree onto leaves feeding the bank clock gates,
+# 0.5 ns ahead of every other register (closing run, partition skew 0.74 ns for 0.30).
+proc tree_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return $net
+    }
+    set net [$input getNet]
+  }
+}
+
+proc register_leaf {leaf} {
+  set registers 0
+  foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match *gcp* [$master getName]]} {
+      return 0
+    }
+    if {[$master isSequential]} {
+      incr registers
+    }
+  }
+  expr {$registers > 0}
+}
+
 proc subtree_leaves {net} {
   set leaves {}
   set pending [list $net]
@@ -59,7 +100,12 @@ proc move_stray_tree_sinks {} {
     if {$buffers == 0 || [llength $registers] == 0} {
       continue
     }
-    set leaves [subtree_leaves $net]
+    set leaves {}
+    foreach leaf [subtree_leaves [tree_root $net]] {
+      if {[register_leaf $leaf]} {
+        lappend leaves $leaf
+      }
+    }
     foreach iterm $registers {
       lassign [$iterm getAvgXY] found x y
       set nearest ""
