@@ -71,7 +71,13 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/grid_check.tcl
 # PLACEMENT
 export SCAN_CHAINS = 4
 export SCAN_BAND_HEIGHT = 20
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven global placement: without it the partition's worst path ran from
+# u_first_path.search_idle at the south edge to the bank read logic 760 um north and back
+# to u_profile.fetch_data[6] beside its start, through two runs of five repeaters (closing
+# run, -0.005 ns at aged). With it, the repair at global route reached its 0.35 ns margin
+# (+0.354 ns against +0.197 ns, rx-s5 and rx-s4), for 5% less global-route wire and
+# 2.5 minutes more placement.
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_global_place.tcl
