@@ -20,6 +20,34 @@ proc read_kit_parasitics {database label} {
   }
 }
 
+# Net and pin of every violation in a check_antennas report, with the names as the database
+# holds them.
+proc antenna_violations {report} {
+  set stream [open $report]
+  set found {}
+  set net ""
+  set pin ""
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match *VIOLATED* $line]} {
+      if {$net eq "" || $pin eq ""} {
+        utl::error FLW 823 "antenna report line without its net and pin: $line"
+      }
+      if {![dict exists $found $pin]} {
+        dict set found $pin $net
+      }
+    }
+  }
+  close $stream
+  set pairs {}
+  dict for {pin net} $found {
+    lappend pairs $net $pin
+  }
+  return $pairs
+}
+
 proc report_corners {label} {
   foreach corner $::env(CORNERS) {
     set report [file join $::env(REPORTS_DIR) eco_${label}_$corner.rpt]
@@ -578,7 +606,64 @@ timed antennas {
     incr rounds
   }
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# ANTENNA BUFFERS
+# A diode that the router joins to the net only through Metal4 does not count for the gate's
+# Metal3 island, and three rounds left net11817 (830 um from a buf_16 into a bank clock
+# gate's GATE) at a ratio of 536 against 200 in the partition. Each pin still in violation
+# gets a sg13g2_buf_8 beside it, whose larger input takes over the long wire (0.73 against
+# 0.18 um2 of gate), and the changed nets are routed again.
+set antenna_report $::env(REPORTS_DIR)/eco_antennas.log
+check_antennas -report_file $antenna_report
+set violations [antenna_violations $antenna_report]
+if {[llength $violations] > 0} {
+  timed antenna_buffers {
+    global_route -start_incremental -allow_congestion
+    set fixed {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend fixed $inst
+      }
+    }
+    set antenna_nets {}
+    foreach {net_name pin_name} $violations {
+      set iterm [$block findITerm $pin_name]
+      if {$iterm eq "NULL"} {
+        utl::error FLW 820 "antenna violation on $pin_name, which the database does not hold"
+      }
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set index [llength $antenna_nets]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [$iterm getName]] \
+        -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+        -buffer_name eco_antenna_buffer_$index -net_name eco_antenna_net_$index
+      # insert_buffer appends a number to the net name, so the new net is found by its pin.
+      lappend antenna_nets [$block findNet $net_name] [$iterm getNet]
+    }
+    detailed_placement
+    foreach inst $fixed {
+      $inst setPlacementStatus PLACED
+    }
+    # No check_placement here: it counts every cell under the held trunk wires as blocked.
+    # The fill step checks the placement once the trunks are signal nets again.
+    foreach net $antenna_nets {
+      if {$net eq "NULL"} {
+        utl::error FLW 824 "a net of the antenna buffers is missing from the database"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -allow_congestion
+    detailed_route {*}$route_args
+  }
+  utl::info FLW 821 "[expr {[llength $violations] / 2}] antenna pins buffered"
+  check_antennas -report_file $antenna_report
+  set violations [antenna_violations $antenna_report]
+  if {[llength $violations] > 0} {
+    utl::error FLW 822 "antenna violations left on [lrange $violations 0 9] ($antenna_report)"
+  }
+}
 foreach {net copy} $trunk_nets {
   $net destroySWires
   $net clearSpecial
