@@ -29,7 +29,7 @@ foreach entry $::partition_buffers {
 # SRAM CLOCKS
 # On the macro tree the top's SRAMs were clocked 1.4 ns before the registers at slow, which
 # cost the keystream input its budget into u_ks_ram. Each SRAM clock pin on clk joins the
-# nearest leaf of the register tree instead, if one is within 150 um. Port B of the log RAM
+# nearest leaf of the register tree with a free load instead, if one is within 150 um. Port B of the log RAM
 # stays on ring_clk, and the BIST clock pins are tied low. A pin further away stays on the
 # macro tree and is delayed below.
 set ::far_sram_pins {}
@@ -56,6 +56,11 @@ foreach inst [$block getInsts] {
     set nearest ""
     set best 1e12
     foreach leaf $leaves {
+      # Liberty's fanout limit of 8 holds on the leaf too (the final run put u_ks_ram on a
+      # leaf with 8 registers).
+      if {[llength [[[$leaf findITerm X] getNet] getITerms]] > 8} {
+        continue
+      }
       lassign [$leaf getLocation] leaf_x leaf_y
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
       if {$distance < $best} {

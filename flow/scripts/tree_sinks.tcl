@@ -123,6 +123,14 @@ proc move_stray_tree_sinks {} {
         }
       }
       if {$nearest eq ""} {
+        # A register with no such leaf nearby gets a leaf buffer of its own. Left on the
+        # upper net, u_combiner.input_early[22] saw 172 ps of clock slew at typical on a
+        # 1.4 mm net in the final run, against 150.
+        set index $stranded
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [$iterm getName]] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name clkbuf_leaf_stray_$index -net_name clknet_leaf_stray_$index
+        [$iterm getNet] setSigType CLOCK
         incr stranded
         continue
       }
@@ -131,5 +139,5 @@ proc move_stray_tree_sinks {} {
       incr moved
     }
   }
-  utl::info FLW 989 "$moved registers moved from upper tree nets to leaves, $stranded left"
+  utl::info FLW 989 "$moved registers moved from upper tree nets to leaves, $stranded given a leaf buffer"
 }
