@@ -5,9 +5,17 @@
 ECO_RESULTS = $(CURDIR)/build/$*/results/ihp-sg13g2/$*/eco
 .PHONY: eco-%
 eco-%: NUM_CORES = 8
+# A second round runs on the first one's result when its fresh extraction still shows a
+# miss: in the partition, the antenna buffer of the first round added load to a long net
+# and took 9 clock gate enables to 0.81 ns of slew at aged.
 eco-%: build/%/grade/grade.tcl
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(RESULTS)/5_route.odb
+	if grep -qx violations $(ECO_RESULTS)/eco_status.txt; then \
+	  cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_eco_round1.odb; \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_round2 ECO_SOURCE=$(ECO_RESULTS)/6_0_eco_round1.odb; \
+	fi
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds

@@ -49,6 +49,7 @@ proc antenna_violations {report} {
 }
 
 proc report_corners {label} {
+  set ::eco_violations 0
   foreach corner $::env(CORNERS) {
     set report [file join $::env(REPORTS_DIR) eco_${label}_$corner.rpt]
     report_check_types -scenes $corner -max_slew -max_capacitance -max_fanout -violators > $report
@@ -72,6 +73,11 @@ proc report_corners {label} {
       -fields {slew capacitance fanout} >> $report
     report_checks -scenes $corner -path_delay min -group_path_count 1 -format full_clock_expanded \
       -fields {slew capacitance fanout} >> $report
+    set setup [expr {[sta::worst_slack_scene $corner max] * 1e9}]
+    set hold [expr {[sta::worst_slack_scene $corner min] * 1e9}]
+    if {$setup < 0 || $hold < 0 || [dict get $counts slew] > 0 || [dict get $counts capacitance] > 0} {
+      set ::eco_violations 1
+    }
     utl::info FLW 811 [format "%-6s %-5s setup %7.3f hold %7.3f ns, slew %d (worst %s), cap %d, fanout %d" \
       $label $corner \
       [expr {[sta::worst_slack_scene $corner max] * 1e9}] \
@@ -723,6 +729,11 @@ timed extract_after {
 }
 report_corners after
 report_design_area
+
+# A second round starts from this result when the fresh extraction still shows a miss.
+set status [open $::env(RESULTS_DIR)/eco_status.txt w]
+puts $status [expr {$::eco_violations ? "violations" : "clean"}]
+close $status
 
 foreach {step seconds} $::eco_times {
   puts [format "%-18s %8.1f s" $step $seconds]
