@@ -230,3 +230,58 @@ router's own checker.
      - 0 (router)
      - 934.08 x 1,122.66
      - closing_run.rst
+   * - rx-s4
+     - 160c10e with b96428f
+     - lrp_rx
+     - global route, with the sink fix
+     - n/a / +0.197 (repair), -0.29 (after the hook, func)
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 934.08 x 1,122.66
+     - final_run.rst
+   * - rx-s5
+     - as rx-s4, GPL_TIMING_DRIVEN = 1
+     - lrp_rx
+     - global route
+     - n/a / +0.354 (repair), -0.38 (after the hook, func)
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 934.08 x 1,122.66
+     - final_run.rst
+   * - rx-s6
+     - as rx-s5, timing repair after the hook (2318a9d)
+     - lrp_rx
+     - global route
+     - n/a / +0.356 (repair), +0.34 (after the hook, func)
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 934.08 x 1,122.66
+     - final_run.rst
+   * - preview (lrp_rx)
+     - 2318a9d and 3b5fbad
+     - lrp_rx
+     - make -j2 signoff in fresh clones, stopped in the top's sign-off
+     - n/a / +0.360 (sign-off)
+     - 0
+     - +0.054
+     - 0
+     - antenna fail (1 net)
+     - 934.08 x 1,122.66
+     - final_run.rst
+   * - preview (lrp_top)
+     - 3b5fbad
+     - lrp_top
+     - same run, sign-off without its DRC
+     - n/a / +0.123 (sign-off)
+     - 0
+     - +0.064
+     - 0
+     - n/a (deck stopped)
+     - 4,266.72 x 2,131.92
+     - final_run.rst

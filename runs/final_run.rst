@@ -1,0 +1,116 @@
+Final run
+=========
+
+The closing run left the partition 5 ps short at the aged corner, its clock spread at
+0.74 ns and the top's outline off the frozen die. Three trials to global route found the
+causes, two preview runs of ``make -j2 signoff`` showed what the changes left, and the final
+run is one ``make -j2 signoff`` from a fresh clone of the commit that holds every fix.
+
+Partition clock spread
+----------------------
+
+Five partition registers arrived 0.5 ns ahead of the other 4,655 at the aged corner
+(``u_profile.lane_lower[65]`` at 1.245 ns against 1.72 to 2.02 ns). The tree builder had
+left them on upper nets of the macro tree, which clocks the 320 bank clock gates and the two
+SRAMs, and the stray-sink move took the nearest leaf of the same subtree, a leaf feeding
+clock gates. The move now takes only leaves below the register's clock root that already
+drive registers and no clock gate or macro (b96428f). The estimated spread at global route
+fell from 0.74 to 0.34 ns (rx-s4).
+
+Partition aged setup
+--------------------
+
+The closing run's worst path ran from ``u_first_path.search_idle`` at the south edge to the
+bank read logic 760 um north and back to ``u_profile.fetch_data[6]`` beside its start,
+through two runs of five repeaters. Its global-route database, read with the fitted RC at
+the aged corner, gave -0.036 ns, close to the ECO's extraction (-0.110 ns), so the estimate
+was not the cause. Two flow settings were:
+
+- Global placement was not timing-driven in the partition. With it, the repair at global
+  route reached its 0.35 ns margin (rx-s5).
+- The design repair in the post-global-route hook has no eye on timing. It put a
+  ``sg13g2_buf_1`` behind a fanout of 8 (154 fF, 0.85 ns of slew) into
+  ``u_profile.fetch_data[22]``, and the repair timing's own log read -0.808 ns after it. A
+  timing repair after it restored +0.356 ns with 10 resized cells and one buffer (rx-s6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial (from synthesis)
+     - Global-route repair, aged
+     - After the hook, func at aged
+     - Clock spread, aged
+     - Wire at global route
+   * - rx-s4: sink fix
+     - +0.197 ns
+     - -0.29 ns (``fetch_data[5]``)
+     - 0.339 ns
+     - 2.143 m
+   * - rx-s5: and timing-driven placement
+     - +0.354 ns
+     - -0.38 ns (``fetch_data[22]``)
+     - 0.322 ns
+     - 2.039 m
+   * - rx-s6: and timing repair after the hook
+     - +0.356 ns
+     - +0.34 ns (``fetch_data[3]``)
+     - 0.322 ns
+     - 2.039 m
+
+"After the hook" is OpenROAD on the stage's database with global-route parasitics and the
+``func`` constraints at the aged corner, one corner loaded. Both changes went in as 2318a9d.
+
+Preview runs
+------------
+
+``make -j2 signoff`` then ran from fresh clones of 2318a9d and 3b5fbad (the second with the
+recorded figures cleared, since the changes move them beyond the record's 2%). Both were
+stopped in the top's sign-off once its results were read, so neither is a sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lrp_rx
+     - lrp_top
+   * - ECO extraction, aged setup before / after
+     - +0.345 / +0.346 ns
+     - +0.123 / +0.123 ns
+   * - Sign-off setup / hold (worst corner)
+     - +0.360 / +0.054 ns
+     - +0.123 / +0.064 ns
+   * - Die
+     - 934.08 x 1,122.66 um
+     - 4,266.72 x 2,131.92 um, as frozen
+
+They showed four faults, each fixed before the final run:
+
+- Partition ``antenna``: ``net11817``, 830 um from a ``sg13g2_buf_16`` into a bank clock
+  gate's ``GATE``, at a Metal3 ratio of 536 against 200. The ECO had rerouted it after
+  resizing another of its loads, and three rounds of diodes did not help, since the router
+  joined them only through Metal4. The ECO went on regardless. It now puts a
+  ``sg13g2_buf_8`` beside each pin left in violation and stops on any that remains (9900bb7).
+- Partition ``slack``: the pending row of the aged miss had nothing left under it, and a row
+  with nothing under it fails. Pending rows that the preview passed were removed (bc191c1).
+- Top ``electrical``: ``clkbuf_leaf_266_clk_regs`` at a fanout of 9. The SRAM clock move
+  put ``u_ks_ram/A_CLK`` on a leaf with 8 registers. It now takes the nearest leaf with a
+  free load (4dc33e2).
+- Top ``clocks``: 172 ps of clock slew at typical on ``u_combiner.input_early[22]``, left on
+  a 1.4 mm upper net with no register leaf within 150 um. Such a register now gets a
+  ``sg13g2_buf_8`` leaf of its own (4dc33e2).
+
+The ECO change was run on a copy of the preview's partition. The antenna buffer cleared the
+violation, but its larger input added load to the 830 um net, and the fresh extraction read
+9 clock gate enables at up to 0.81 ns of slew at aged, against 0.8. The stage now writes
+whether its final extraction is clean, and make runs a second round on its own result when it
+is not (f7f8171). On the same copy the second round upsized ``fanout12329``, two rounds of
+diodes cleared the antenna rule on the rerouted net, and the extraction read no slew miss::
+
+    [INFO FLW-0821] 1 antenna pins buffered
+    [INFO FLW-0811] after  aged  setup   0.346 hold   0.218 ns, slew 9 (worst 0.81), cap 0, fanout 5
+    (second round)
+    [INFO FLW-0814] slew round 0: 1 nets over the limit, 1 drivers upsized, 0 buffers inserted
+    [INFO FLW-0811] after  aged  setup   0.346 hold   0.218 ns, slew 0 (worst -), cap 0, fanout 6
+
+The tree changes were run through the top's tree stage on the preview's placement, where no
+clock net had more than 8 loads and one register got a leaf buffer of its own.
