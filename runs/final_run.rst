@@ -114,3 +114,100 @@ diodes cleared the antenna rule on the rerouted net, and the extraction read no 
 
 The tree changes were run through the top's tree stage on the preview's placement, where no
 clock net had more than 8 loads and one register got a leaf buffer of its own.
+
+Final run
+---------
+
+``make -j2 signoff`` ran once from a fresh clone of f7f8171 with ``build/`` linked to an
+empty folder, from 13:21 to 15:47, with no restart. The partition's ECO took both rounds:
+the first buffered one antenna pin, the second upsized the driver whose slew that had pushed
+over the limit::
+
+    [INFO FLW-0811] after  aged  setup   0.346 hold   0.218 ns, slew 9 (worst 0.81), cap 0, fanout 5
+    [INFO FLW-0811] after  aged  setup   0.346 hold   0.218 ns, slew 0 (worst -), cap 0, fanout 6
+
+Partition: SIGNOFF PASS, 28 checks passing (runs/final_rx_signoff.txt), recorded in
+runs/signoff.csv. ``signoff run --release`` on the same databases then gave SIGNOFF PASS with
+29 checks passing, the record among them (runs/final_release_rx_signoff.txt).
+
+Top: SIGNOFF PASS, 29 checks passing, ``levels`` on the partition and the frozen outline
+goals among them (runs/final_top_signoff.txt), recorded in runs/signoff.csv. Its tree stage
+moved 12 stray registers to register leaves and gave 2 a leaf buffer of their own, and its ECO
+ran one round::
+
+    [INFO FLW-0811] before aged  setup   0.049 hold   0.295 ns, slew 0 (worst -), cap 0, fanout 0
+    [INFO FLW-0811] after  aged  setup   0.053 hold   0.295 ns, slew 0 (worst -), cap 0, fanout 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lrp_rx
+     - lrp_top
+     - Closing run (lrp_rx, lrp_top)
+   * - Setup slow / aged / typical / fast (ns)
+     - +0.895 / +0.359 / +1.700 / +1.988
+     - +0.496 / +0.053 / +1.575 / +2.177
+     - -0.005 aged, +0.007 aged
+   * - Hold slow / aged / typical / fast (ns)
+     - +0.220 / +0.218 / +0.125 / +0.054
+     - +0.226 / +0.295 / +0.130 / +0.069
+     - +0.051 fast, +0.091 fast
+   * - Clock skew by sign-off / latency at aged (ns)
+     - 0.263 / 1.710
+     - 0.220 / 2.546
+     - 0.74, 0.35
+   * - Register clock slew at typical
+     - 93 ps
+     - 30 ps
+     - 74 ps, 53 ps
+   * - Data-net slew over 0.8 ns
+     - 0
+     - 0
+     - 0, 0
+   * - Static IR drop, worst rail
+     - 0.041%
+     - 0.066%
+     - 0.034%, 0.056%
+   * - Wire length
+     - 1.534 m
+     - 1.716 m
+     - 1.624 m, 1.711 m
+   * - Die (um)
+     - 934.08 x 1,122.66
+     - 4,266.72 x 2,131.92
+     - same, 4,267.68 x 2,135.70
+   * - Verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - OPEN, FAIL
+
+Own checks (``tests/signoff.sh``, runs/final_flat.txt for the flat ones):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift, all 20 chains of both final netlists
+     - pass
+   * - Four-state reset check
+     - pass
+   * - Clock roots
+     - pass at both levels
+   * - Flat timing at four corners, two modes
+     - pass: setup +0.053 ns at aged, hold +0.059 ns at fast
+   * - Skew through the hierarchy
+     - pass: 0.457 ns slow, 0.502 aged, 0.294 typical, 0.186 fast (0.752 at aged in the closing
+       run); ring_clk 0.166 ns
+   * - Clock slew at every tree pin
+     - pass, 0.248 ns worst
+   * - Trunk report
+     - fail: 882 segments on 458 partition nets, 137 on 89 top nets (runs/trunk_layers.rst)
+   * - TopMetal2 spacing, IR-drop sum
+     - pass, 0.058% (VDD) and 0.072% (VSS) at the partitions' supply pins
+
+The make target ended non-zero on the trunk report alone. The top's aged setup has +0.053 ns,
+on a path inside the scheduler's timer (``u_scheduler.timer[0]`` into ``timer[36]``), less than
+the +0.123 ns of the preview run. The preview's databases were not kept, so the cause of the
+difference was not read.

@@ -30,3 +30,6 @@ from the partition's Metal2 clock pin.
 The third approach was not put into the flow, since it moved 36 segments of 854 and none at
 the top. The trunk report stays open in ``signoff/pending`` with the figures of the closing
 run. Routing at 4 threads took 996 s at the top and 2,505 s in the partition per trial.
+
+The final run (runs/final_run.rst) reads 882 segments on 458 partition nets and 137 on 89 top
+nets, with the same causes.
