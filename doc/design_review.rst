@@ -103,9 +103,9 @@ testbench, run by the sign-off bench check of ``lrp_top``
      - serious
      - Leaves are built to 150 ps at typical, about 0.22 ns at slow. The
        0.35 ns limit holds for trunks and clock-gate inputs.
-     - The sign-off clocks check (closing run: 74 ps in the partition, 53 ps
+     - The sign-off clocks check (final run: 93 ps in the partition, 30 ps
        at the top) and ``tests/clock_slew.py`` in ``make flat-checks``
-       (closing run, 0.245 ns worst at every tree pin)
+       (final run, 0.248 ns worst at every tree pin)
    * - R11
      - The latency goal read only the workload run, so a directed run with a
        13-cycle frame would pass.

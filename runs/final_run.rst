@@ -211,3 +211,10 @@ The make target ended non-zero on the trunk report alone. The top's aged setup h
 on a path inside the scheduler's timer (``u_scheduler.timer[0]`` into ``timer[36]``), less than
 the +0.123 ns of the preview run. The preview's databases were not kept, so the cause of the
 difference was not read.
+
+After the run, ``make handoff`` wrote the views of both levels from the eco variants and
+``make handoff-readback`` passed all 18 sessions. ``make timing-reports`` wrote the reports of
+every level, mode and corner and ended with status 0; its summary is
+runs/final_timing_summary.rst. ``signoff run --release`` on the same databases gave SIGNOFF
+PASS at the top with 30 checks passing (runs/final_release_top_signoff.txt). Its DRC check
+notes that the kit's extra rules are not run at a release of over 10,000 cells.
