@@ -12,17 +12,21 @@ on TopMetal2. Ports, registers and result formats are specified in the
 interface document (*Bateleur-LRP interface*), and these notes give what the
 chip must provide around the block.
 
-Figures are taken from the last recorded runs, rx-route-3 for the partition and
-top-route-4 for the top (``runs/runs.rst``), and each names its run. They will
-be replaced by those of the closing run. Later changes to the RTL (622b927)
-and to the flow (1d233b4) are not in these runs.
+Figures are taken from the final run (f7f8171, ``runs/final_run.rst``), one
+``make -j2 signoff`` in a clean clone of commit f7f8171 followed there by
+``make handoff``, and each names its run. The final run builds the die and
+core given above. ``doc/integration_figures.py`` prints every run figure of
+these notes from that run's build folder, each with the report or database it
+comes from (``make integration-figures`` writes
+``build/integration_figures.txt``).
 
 
 Pins
 ====
 
-Every signal pin is on the south or the west edge. Positions below are those
-of the top-route-4 abstract, in um from the lower left corner of the die.
+Every signal pin is on the south or the west edge. Positions below are pin
+centres in the final run (f7f8171) abstract, in um from the lower left corner
+of the die.
 
 .. list-table::
    :header-rows: 1
@@ -56,29 +60,29 @@ of the top-route-4 abstract, in um from the lower left corner of the die.
 
    * - Ports
      - Pins
-     - Place (top-route-4)
+     - Place (final run (f7f8171))
    * - ``afe0_*``, ``afe1_*``, ``afe2_*``, ``afe3_*``
      - 4 x 33
-     - South, x = 390.62 to 585.50, 1,374.62 to 1,569.50, 2,358.62 to
-       2,553.50 and 3,342.62 to 3,537.50, each right below its partition's
+     - South, x = 390.72 to 585.60, 1,374.72 to 1,569.60, 2,358.72 to
+       2,553.60 and 3,342.72 to 3,537.60, each right below its partition's
        sample pins
    * - ``scan_in[4i+7:4i+4]``, ``scan_out[4i+7:4i+4]``
      - 4 x 8
-     - South, below partition i, from x = 817.34, 1,801.34, 2,785.34 and
-       3,769.34
+     - South, below partition i, from x = 817.44, 1,801.44, 2,785.44 and
+       3,769.44
    * - ``ks_*``
      - 66
-     - South, x = 1,762.94 to 1,981.82, just east of the keystream SRAM
+     - South, x = 1,763.04 to 1,981.92, just east of the keystream SRAM
    * - ``clk``
      - 1
-     - South, x = 2,133.60, the centre of the core
+     - South, x = 2,133.60, at the centre of the core (2,133.36)
    * - ``rng_*``, ``rst_n``, ``scan_en``, ``test_mode``,
        ``scan_in[3:0]``, ``scan_out[3:0]``
      - 61
-     - South, x = 2,044.22 to 2,219.90, around ``clk``
+     - South, x = 2,044.32 to 2,220.00, around ``clk``
    * - ``ring_*``
      - 20
-     - West, y = 734.90 to 797.26, between the log SRAM (top at 714.17) and
+     - West, y = 735.00 to 797.16, between the log SRAM (top at 714.17) and
        the capture SRAM (bottom at 816.48)
 
 The sample buses follow the AFE's pin order, given in
@@ -131,48 +135,72 @@ should clock the flops that exchange data with the block at that arrival.
      - fast
      - Run
    * - ``clk`` pin to the top's registers, mean
-     - 2.330
-     - 2.548
-     - 1.502
+     - 2.328
+     - 2.546
+     - 1.501
      - 1.055
-     - top-route-4
+     - final run (f7f8171)
    * - ``clk`` pin to the partitions' ``clk`` pins, early to late
-     - 1.07 to 1.19
-     - 1.17 to 1.30
-     - not queried
-     - not queried
-     - top-route-4
+     - 1.06 to 1.18
+     - 1.16 to 1.29
+     - 0.68 to 0.76
+     - 0.46 to 0.51
+     - final run (f7f8171)
    * - Partition ``clk`` pin to its registers, mean
-     - 1.586
-     - 1.736
-     - 1.018
-     - 0.703
-     - rx-route-3
-   * - ``clk`` pin to all 20,536 sinks through the hierarchy, earliest to
+     - 1.561
+     - 1.710
+     - 1.001
+     - 0.687
+     - final run (f7f8171)
+   * - ``clk`` pin to all 20,542 sinks through the hierarchy, earliest to
        latest
-     - 1.898 to 2.708
-     - 2.072 to 2.960
-     - 1.230 to 1.750
-     - 0.865 to 1.210
-     - top-route-4 with rx-route-3, flat
+     - 2.194 to 2.651
+     - 2.396 to 2.898
+     - 1.420 to 1.714
+     - 1.000 to 1.186
+     - final run (f7f8171), flat
    * - ``ring_clk`` pin to its registers, mean
-     - 1.381
-     - 1.511
-     - 0.887
-     - 0.616
-     - top-route-4
+     - 1.382
+     - 1.512
+     - 0.888
+     - 0.618
+     - final run (f7f8171)
 
-The means are sign-off's clock arrival figures. The partition pin arrivals
-come from OpenROAD on the top-route-4 sign-off database and SPEF, and the
-flat span from ``make flat-checks``. The skew through the hierarchy is
-0.810 ns at slow and 0.887 ns at aged against the 0.7 ns target (0.521 ns
-typical, 0.346 ns fast, top-route-4 with rx-route-3), and this is open.
+The means are sign-off's clock arrival figures, which count the
+``sg13g2_buf_4`` that the SDC puts on every input. The partition pin arrivals
+come from OpenROAD on the top's sign-off database and SPEF with sign-off's
+libraries and constraints, and the flat span from ``make flat-checks``. The
+skew through the hierarchy is 0.457 ns at slow and 0.502 ns at aged, within
+the 0.7 ns target (0.294 ns typical, 0.186 ns fast, final run (f7f8171)). Its
+earliest sink is port A of the log SRAM and its latest a bank register of
+``u_rx3``.
 
-The hand-off Liberty views of top-route-4 give ``clk`` a
-``min_clock_tree_path`` of 1.70 ns and a ``max_clock_tree_path`` of 0.93 ns
-at slow. Both lie below the register arrivals above (1.898 ns earliest at
-slow), and the minimum exceeds the maximum, so the chip should balance to the
-table above until the view is corrected.
+The hand-off Liberty view of the final run (f7f8171) gives ``clk`` a
+``min_clock_tree_path`` of 1.995 ns and a ``max_clock_tree_path`` of 0.923 ns
+at slow (rising edge), so its maximum lies below its minimum. Neither value is
+the insertion delay to the block's registers. ``flow/scripts/views_lib.tcl``
+writes the view without the SDC's driving cell, and the writer leaves the
+derates out. Timed the same way, the sign-off database and SPEF give both
+values again to within 0.1 ps:
+
+- The minimum is the delay to port A of the log SRAM, the earliest ``clk``
+  sink.
+- The maximum is the delay to ``u_rx3/clk`` alone (0.913 to 0.923 ns over the
+  four partition pins). With the partition's own insertion from its view
+  added (up to 1.505 ns), that pin is the latest sink of the block at
+  2.427 ns, which is why the writer takes it, but it writes only the delay up
+  to the pin.
+
+With the ``sg13g2_buf_4`` and the derates the partition pins arrive at 1.06 to
+1.18 ns instead (table above). The falling-edge maximum of the view
+(2.452 ns) comes from a top register. The ``ring_clk`` values
+(1.141 and 1.277 ns at slow) do span that clock's sinks, from its earliest
+register to port B of the log SRAM.
+
+The chip should therefore balance ``clk`` to the register arrival in the
+table above, the mean of 2.328 ns at slow with the ``sg13g2_buf_4`` on the pin
+(2.130 ns for an ideal edge at the pin), because the port budgets are counted
+from it. The view's clock tree path values must not be used for balancing.
 
 
 Resets
@@ -275,11 +303,11 @@ the same cycle, so the security engine may wait for it before raising
 ``ks_valid``. It is low in every cycle in which the block reads its keystream
 buffer.
 
-Each sample pin presents up to 0.19 pF at slow (top-route-4 Liberty view),
-because about 975 um of wire lies between the pin and its port buffer beside
-the partition. With the assumed ``sg13g2_buf_4`` the worst slew on these nets
-is 0.35 ns at aged (top-route-4). The chip's driver on each sample pin must be
-at least that strong.
+Each sample bit is buffered by an ``sg13g2_buf_2`` next to its pin, so a
+sample pin presents at most 5.0 fF at slow (final run (f7f8171) Liberty view).
+With the assumed ``sg13g2_buf_4`` the worst slew on the pin nets is 0.038 ns at
+aged (final run (f7f8171)). The budgets hold for a driver at least that
+strong.
 
 
 Scan and test modes
@@ -299,16 +327,16 @@ ends of chain k.
      - Run
    * - 0 to 2
      - ``lrp_top``, ``clk``
-     - 631 each
-     - top-route-4
+     - 633 each
+     - final run (f7f8171)
    * - 3
      - ``lrp_top``, ``ring_clk``
      - 653
-     - top-route-4
+     - final run (f7f8171)
    * - 4i + 4 to 4i + 7
      - Partition ``u_rx<i>`` (i = 0 to 3), ``clk``
      - 1,164 or 1,165
-     - rx-route-3
+     - final run (f7f8171)
 
 .. list-table::
    :header-rows: 1
@@ -325,8 +353,8 @@ ends of chain k.
      - Scan shift with both clocks at 25 MHz from the tester. Clock gates
        are held open and the resets bypass their synchronisers.
 
-Every chain of both final netlists was flushed in simulation (rx-route-3,
-top-route-4). Capture, with ``scan_en`` low and ``test_mode`` high, is not a
+Every chain of both final netlists was flushed in simulation (final run
+(f7f8171)). Capture, with ``scan_en`` low and ``test_mode`` high, is not a
 constrained mode.
 
 
@@ -343,7 +371,8 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V nominal, and no
 other supply pin. Its pins are the TopMetal2 straps of the top's grid, which
-run east to west across the whole core and over the partitions.
+run east to west across the whole core and over the partitions. The grids
+below are those of the final run (f7f8171) databases.
 
 .. list-table::
    :header-rows: 1
@@ -377,7 +406,7 @@ on another layer. The chip's grid must land on TopMetal2 and join the straps
 at their ends, in line with them, at the west and east edges of the block. Chip-level
 TopMetal2 wider than 5 um that runs beside the block's straps for more than
 50 um must keep 5 um from them (TM2.bR). The block's own TopMetal2 is no wider
-than 4.8 um (``make tm2-spacing``, top-route-4).
+than 4.8 um (``make tm2-spacing``, final run (f7f8171)).
 
 The static IR drop limit is 3% per rail from the block's straps. It is spent
 as 1.5% in each partition and 1.5% at the top, so the chip's drop up to the
@@ -385,12 +414,12 @@ straps comes on top of it.
 
 Sign-off holds every TopMetal2 strap at the supply over its full length, so
 its figures leave out the drop along the straps from where the chip feeds
-them. We estimate that drop from the workload power of top-route-4 (171.5 mW,
-about 143 mA at 1.2 V) spread evenly over the 35 straps of a rail. A strap of
-4,246.56 um at 0.0145 ohm per square is 12.8 ohm end to end, and drops about
-6.5 mV (0.55%) at its middle when fed at both ends, or about 26 mV (2.2%) at
-its far end when fed at one. The chip should therefore feed both ends of every
-strap.
+them. We estimate that drop from the workload power of the final run
+(f7f8171) (170.0 mW, about 142 mA at 1.2 V) spread evenly over the 35 straps
+of a rail. A strap of 4,246.56 um at 0.0145 ohm per square is 12.8 ohm end to
+end, and drops about 6.5 mV (0.54%) at its middle when fed at both ends, or
+about 26 mV (2.2%) at its far end when fed at one. The chip should therefore
+feed both ends of every strap.
 
 .. list-table::
    :header-rows: 1
@@ -400,25 +429,25 @@ strap.
      - Figure
      - Run
    * - Partition, worst rail
-     - 0.035% (0.42 mV)
-     - rx-route-3
+     - 0.041% (0.50 mV)
+     - final run (f7f8171)
    * - Top, worst rail
-     - 0.045% (0.54 mV)
-     - top-route-4
+     - 0.066% (0.80 mV)
+     - final run (f7f8171)
    * - Sum at the partitions' supply pins
-     - 0.056% (``VDD``), 0.067% (``VSS``)
-     - ``make ir-sum`` on rx-route-3 and top-route-4
+     - 0.058% (``VDD``), 0.072% (``VSS``)
+     - ``make ir-sum``, final run (f7f8171)
 
 
 Keep-outs and routing layers
 ============================
 
 The abstract obstructs Metal1 to TopMetal2 over the rectangle from (0, 0) to
-(4,256.64, 2,121.21) um (top-route-4). No layer over the block is left free for
-the chip, so chip routing goes around the block, and signals reach their pins
-from outside the south edge on Metal2 and the west edge on Metal3. Only the
-east strip of 10.08 um and the north strip of 10.71 um lie outside the
-obstruction.
+(4,256.64, 2,121.21) um (final run (f7f8171)). No layer over the block is left
+free for the chip, so chip routing goes around the block, and signals reach
+their pins from outside the south edge on Metal2 and the west edge on Metal3.
+Only the east strip of 10.08 um and the north strip of 10.71 um lie outside
+the obstruction.
 
 
 Hand-off views
@@ -526,15 +555,15 @@ Sample buses beside the SRAM strips
 The partitions stand along the north edge, so each sample bus climbs straight
 north from its pins to its own partition. No sample wire runs in the three
 49.92 um channels between the partitions, where the partitions' SRAM strips
-face each other. The only SRAM beside a bus is ``u_ks_ram``, which stands
-58.56 um east of the ``afe1`` bus over its 784 um height (top-route-4).
+face each other. The only SRAM close to a bus is ``u_ks_ram``, which stands
+57.60 um east of the ``afe1`` bus over its 784.48 um height (final run
+(f7f8171)).
 
-There are no repeaters in the buses. Each bit has one ``sg13g2_buf_1`` port
-buffer at y = 975 um, about 20 um below its partition, so the chip's driver
-sees about 975 um of wire. Two bits of each bus also carry a
-``sg13g2_dlygate4sd3_1`` at y = 488 um for hold, and 39 to 43 antenna diodes
-sit on each bus. Figures are from OpenROAD on the top-route-4 sign-off database
-and SPEF.
+Each bit has an ``sg13g2_buf_2`` port buffer next to its pin, at y = 11.34 to
+18.90 um, and one ``sg13g2_buf_8`` repeater at y = 275.94 to 291.06 um, which
+drives the rest of the way to the partitions' south edge at y = 997.92 um. One
+antenna diode sits on each bit. Figures are from OpenROAD on the final run
+(f7f8171) sign-off database and SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -543,28 +572,28 @@ and SPEF.
    * - Bus
      - Wire per bit (um)
      - Wire by layer, whole bus (mm)
-     - Worst slew, slow / aged (ns)
+     - Worst slew on the pin nets, slow / aged (ns)
      - Setup slack into the partition, slow / aged (ns)
    * - ``afe0``
-     - 996 to 1,030
-     - Metal2 13.04, Metal3 0.21, Metal4 19.72, Metal5 0.05, TopMetal1 0.15
-     - 0.328 / 0.352
-     - +1.883 / +1.744
+     - 996 to 1,050
+     - Metal2 20.65, Metal3 0.28, Metal4 12.34
+     - 0.035 / 0.038
+     - +2.096 / +1.978
    * - ``afe1``
-     - 998 to 1,034
-     - Metal2 1.52, Metal3 0.21, Metal4 30.25, Metal5 0.09, TopMetal1 1.20
-     - 0.306 / 0.328
-     - +1.804 / +1.658
+     - 996 to 1,052
+     - Metal2 10.11, Metal3 0.35, Metal4 22.87, Metal5 0.004
+     - 0.035 / 0.038
+     - +2.027 / +1.904
    * - ``afe2``
-     - 995 to 1,021
-     - Metal2 28.23, Metal3 0.12, Metal4 4.66, Metal5 0.02, TopMetal1 0.02
-     - 0.219 / 0.235
-     - +1.928 / +1.793
+     - 996 to 1,049
+     - Metal2 32.98, Metal3 0.30
+     - 0.035 / 0.038
+     - +2.091 / +1.973
    * - ``afe3``
-     - 995 to 1,020
-     - Metal2 29.66, Metal3 0.09, Metal4 3.26, Metal5 0.02
-     - 0.197 / 0.212
-     - +1.905 / +1.768
+     - 997 to 1,065
+     - Metal2 30.21, Metal3 0.27, Metal4 2.81, Metal5 0.01
+     - 0.036 / 0.038
+     - +2.110 / +1.993
 
 Double-width trunks on the upper tracks
 ---------------------------------------
@@ -577,38 +606,38 @@ found, but the pin-access stubs below Metal4 stay open.
    :widths: 34 33 33
 
    * - Figure
-     - Top (top-route-4)
-     - Partition (rx-route-3)
+     - Top (final run (f7f8171))
+     - Partition (final run (f7f8171))
    * - Trunk nets with ``CLOCK_TRUNK``
-     - 280 of 280
-     - 892 of 892
+     - 302 of 302
+     - 897 of 897
    * - Trunk wire at 0.4 um, Metal4 / Metal5
-     - 21.5 mm / 29.3 mm
-     - 41.2 mm / 33.6 mm
+     - 22.9 mm / 32.8 mm
+     - 39.8 mm / 36.6 mm
    * - Metal2 and Metal3 stubs over 3 um from a pin
-     - 99 on 68 nets
-     - 854 on 425 nets (4.9 mm)
+     - 137 on 89 nets (0.8 mm)
+     - 882 on 458 nets (5.3 mm)
    * - Global route usage, Metal4 / Metal5
-     - 4.30% / 4.02%
-     - 44.00% / 20.62%
+     - 3.85% / 3.90%
+     - 42.63% / 17.27%
    * - Global route overflow, all layers
-     - 0 (7.12% usage)
-     - 0 (40.60% usage)
+     - 0 (7.16% usage)
+     - 0 (38.36% usage)
 
-At the top the sample buses hold 57.9 mm of Metal4 and the trunks 21.5 mm,
-out of 236.7 mm of Metal4 in all (top-route-4). The repair after global
-routing in top-route-4 stopped on GRT-0232, one gcell at (958, 518) um over
-by one track, so that database has no repair after global routing. In the
-partition the trunk rule on the gated trees had overflowed the core centre
-(usage 214 against 22 tracks, recorded with rx-gate-split), and the clock
-gate clones of rx-route-3 removed the overflow.
+At the top the sample buses hold 38.0 mm of Metal4 and the trunks 22.9 mm,
+out of 218.2 mm of Metal4 in all (final run (f7f8171)). Global routing ended
+without error at both levels, and each was followed by its timing repair. The
+partition's gated trees had once overflowed the core centre under the trunk
+rule (usage 214 against 22 tracks, recorded with rx-gate-split), and the clock
+gate clones that the flow makes since rx-route-3 keep them free of overflow.
 
 The 12-cycle path at the aged corner
 ------------------------------------
 
 The path from the last sample word to ``rng_valid`` takes 10 cycles in every
-testbench run. Its stages close at aged in both levels, with 0.052 ns left in
-the combiner. The top's aged miss (-0.603 ns, top-route-4) lies in the
+testbench run (final run (f7f8171)). Its stages close at aged in both levels,
+with 0.096 ns left into ``u_timestamp`` and 0.152 ns in the combiner. The
+top's worst aged setup (+0.053 ns, final run (f7f8171)) lies in the
 scheduler, outside this path.
 
 .. list-table::
@@ -619,69 +648,58 @@ scheduler, outside this path.
      - Setup slack, slow (ns)
      - Setup slack, aged (ns)
      - Run
-   * - Anywhere in the partition, worst (``u_first_path.search_idle`` into
-       ``u_profile.fetch_data[8]``)
-     - +0.624
-     - +0.048
-     - rx-route-3
+   * - Anywhere in the partition, worst (at aged
+       ``u_window.preamble_claim`` into ``u_profile.fetch_data[17]``)
+     - +0.895
+     - +0.359
+     - final run (f7f8171)
    * - Partition flops to the ``res_*`` and ``fp_*`` pins, against 3.57 ns
        (``fp_valid``)
-     - +2.286
-     - +2.185
-     - rx-route-3
+     - +2.461
+     - +2.379
+     - final run (f7f8171)
    * - ``u_rx0`` to ``u_rx3`` pins into the combiner's input registers
-     - +3.276, +4.397, +3.188, +2.433
-     - +2.957, +4.190, +2.864, +2.033
-     - top-route-4
+     - +3.246, +4.196, +2.977, +2.417
+     - +2.915, +3.958, +2.623, +2.006
+     - final run (f7f8171)
    * - Into ``u_combiner`` (``path_found[0]`` to ``combined_negative``)
-     - +0.654
-     - +0.052
-     - top-route-4
+     - +0.766
+     - +0.152
+     - final run (f7f8171)
    * - Into ``u_edlc`` (``combined_fail``)
-     - +0.904
-     - +0.315
-     - top-route-4
+     - +1.175
+     - +0.619
+     - final run (f7f8171)
    * - Into ``u_verifier``
-     - +1.885
-     - +1.371
-     - top-route-4
-   * - Into ``u_timestamp`` (``rng_timestamp[39]``)
-     - +0.742
-     - +0.121
-     - top-route-4
+     - +1.821
+     - +1.302
+     - final run (f7f8171)
+   * - Into ``u_timestamp`` (``rng_timestamp[33]``)
+     - +0.722
+     - +0.096
+     - final run (f7f8171)
 
 The partition figures are from its sign-off reports. The top's are from
-OpenROAD on the top-route-4 sign-off database and SPEF with the ``func``
-constraints, which give the same worst slacks as sign-off (-0.603 ns setup at
-aged, -0.128 ns hold).
+OpenROAD on the final run (f7f8171) sign-off database and SPEF with sign-off's
+libraries and the ``func`` constraints, which give the same worst slacks as
+sign-off at every corner (+0.053 ns setup at aged, +0.069 ns hold at fast).
 
 
 Open items
 ==========
 
-The block is not signed off. Every miss stands in ``signoff/pending`` with its
-figure.
+Both levels are SIGNOFF PASS in the final run (f7f8171), the partition with 28
+checks passing and the top with 29, and ``signoff run --release`` on the same
+databases passed at both levels. ``make -j2 signoff`` ran end to end in one
+invocation and ended with status 2, because the project's own trunk report
+fails at both levels. Every other own check passed, flat timing across both
+levels among them (+0.053 ns setup at aged, +0.059 ns hold at fast).
 
-- ``lrp_rx`` is SIGNOFF OPEN on data-net slew, 12 pins over 0.8 ns at slow
-  (0.89 ns worst) and 28 at aged (0.96 ns), rx-route-3. The post-route repair
-  stage that clears most of them is not yet in the flow.
-- ``lrp_top`` is SIGNOFF FAIL on slack, electrical and levels (top-route-4).
-  Setup at aged misses by 0.603 ns on 8 endpoints, from the synchronised ring
-  reset into ``u_scheduler.late_diff``. Hold misses by 0.184 ns at slow and
-  0.125 ns at fast into port B of ``u_log_ram``. The slew of 5 pins at slow and
-  8 at aged is over 0.8 ns, worst ``rng_reason[4]`` at 1.03 ns, which matters
-  to the chip's receiver on that pin.
-- Flat timing across both levels gives the same setup and hold misses, with
-  14 endpoints at aged (top-route-4 with rx-route-3).
-- Skew through the hierarchy is 0.810 ns at slow and 0.887 ns at aged against
-  0.7 ns (top-route-4 with rx-route-3).
-- Metal2 and Metal3 stubs of trunk nets exceed the 3 um pin-access distance,
-  99 at the top (top-route-4) and 854 in the partition (rx-route-3).
-- The top's ``levels`` item is open because the partition's sign-off is OPEN.
-- ``make signoff`` has not run end to end in one invocation. Each step was run
-  on the landed databases.
-- The hand-off Liberty views of top-route-4 carry clock tree path values on
-  ``clk`` that disagree with the measured insertion delay (see Clocks).
+- Metal2 and Metal3 segments of trunk nets lie more than 3 um from the net's
+  pins, 137 on 89 nets at the top and 882 on 458 nets in the partition
+  (final run (f7f8171)).
+- The hand-off Liberty views of the final run (f7f8171) carry clock tree path
+  values on ``clk`` that are not the block's insertion delay (see Clocks).
 - The abstract obstructs TopMetal2 from x = 0, so the 10.08 um between the
   west die edge and the west ends of the supply straps is covered. As written
   it lets a router reach only the east ends of the straps.

@@ -142,3 +142,13 @@ handoff-readback:
 
 test-handoff-readback:
 	tests/test_handoff_readback.sh
+
+# INTEGRATION FIGURES
+# Every run figure that doc/integration.rst quotes, from this build's sign-off, hand-off and
+# own checks. The file is written only when every figure was found.
+FIGURES_THREADS ?= 2
+
+.PHONY: integration-figures
+integration-figures:
+	$(PYTHON) doc/integration_figures.py --build build --repo . --openroad $(OPENROAD) \
+	  --threads $(FIGURES_THREADS) --work build/integration_figures --out build/integration_figures.txt

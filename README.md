@@ -117,9 +117,14 @@ unchanged.
   drop to Metal3 inside a 7.2 um gcell, below what the global router's guides can steer.
 - The top's aged setup closes with +0.053 ns, inside the 0.1 ns that the repair aims for after
   routing. The preview run of the same flow before the tree fix read +0.123 ns.
-- The top's hand-off Liberty gives `clk` a clock tree path of about 0.9 ns at slow, which is the
-  latency to the partitions' pins; the registers' arrivals are in doc/integration.rst. The grade
-  check does not compare setup, hold or capacitance tables with the kit.
+- The top's hand-off Liberty gives `clk` a `min_clock_tree_path` of 1.995 ns (the log SRAM's
+  port A) and a `max_clock_tree_path` of 0.923 ns (up to `u_rx3/clk`, without the partition's
+  own insertion) at slow, so neither is the block's insertion delay; doc/integration.rst gives
+  the arrival to balance to. The grade check does not compare setup, hold or capacitance tables
+  with the kit.
+- The top's abstract obstructs TopMetal2 from x = 0, so the 10.08 um between the west die edge
+  and the west ends of the supply straps is covered and a chip router reaches only the straps'
+  east ends (doc/integration.rst).
 - Mutant survivors are listed in runs/ci_mutants.rst; the top has 14,733 cells against an
   estimate of 12,500.
 
@@ -146,6 +151,7 @@ OpenROAD (with its `sta`), KLayout with its Python module, Python 3 with pytest 
 | `make eco-LEVEL` | the post-route ECO stage, part of `make layout` |
 | `make clock-roots-LEVEL` | every register on its placement clock root |
 | `make timing-reports`, `make handoff-readback` | timing at every level, mode and corner; read-back of the hand-off views |
+| `make integration-figures` | every run figure of doc/integration.rst, from the build folder |
 | `make layer-rc-LEVEL SIGNOFF_OUT=DIR RUN_NAME=NAME` | refits a level's layer RC table to a sign-off extraction |
 
 `build/` holds every result and is not committed.
