@@ -527,20 +527,50 @@ The script stops with an error, and writes no ``grade.tcl``, when:
 - a delay arc has no ``cell_rise`` or ``cell_fall`` table, or a cell table
   without the transition table of the same edge,
 - a scaled value would fall below the kit's,
-- the aged view does not hold the kit's tables in the kit's order and shape,
-  or any value is not 1.08 times the kit's (to within 10^-6), so a
+- a cell, pin, arc, table or attribute of the kit is missing in the aged view,
+  or the aged view holds one that the kit does not,
+- a table has another index or shape than the kit's, or a delay or
+  transition value is not 1.08 times the kit's (to within 10^-6), so a
   factor other than 1.08 fails whether tighter or looser,
-- a ``max_transition`` attribute is added, lost or looser than the kit's,
+- any value of the table below loosens the kit, or any other attribute
+  differs from the kit's (the corner's name aside),
 - a kit library's default ``max_transition`` is below 0.8 ns, because the
   design-wide limit would then be looser than the kit,
 - the doubled spacing is below what the kit's parallel-run spacing table asks
   at the doubled width.
 
-The check does not cover everything that could loosen. Setup, hold,
-recovery and removal tables, pin capacitances, capacitance limits and power
-tables are copied from the kit unchanged but are never compared with it. A
-copy of the aged 256x64 SRAM view with its setup table halved, its
-``max_capacitance`` raised or a pin capacitance lowered passes the check. The
+The aged view is the max-delay view of sign-off, so a value loosens the kit
+when it makes a path, a load or the power look better than the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Values of every cell and pin
+     - Fails when the aged value is
+   * - ``cell_rise``, ``cell_fall``, ``rise_transition``, ``fall_transition``
+     - below the kit's
+   * - Setup, hold, recovery, removal, non-sequential and minimum pulse width
+       tables
+     - below the kit's
+   * - ``capacitance``, ``rise_capacitance``, ``fall_capacitance``, their
+       ranges, the default pin capacitances and ``min_capacitance``
+     - below the kit's
+   * - ``max_capacitance``, ``max_transition``, ``max_fanout`` and their
+       library defaults
+     - above the kit's
+   * - ``internal_power`` tables, ``leakage_power`` values and
+       ``cell_leakage_power``
+     - below the kit's
+
+Constraint tables are compared value by value, so halving a table of negative
+setup values tightens it and passes. For each view the script prints the
+number of values compared per kind and the worst ratio of aged to kit value,
+and ``--check`` compares the views already in ``--out`` with the kit without
+deriving them. The check of ``build/grade`` passes. Every delay and
+transition there is 1.08 times the kit's and every other value equals it,
+except the ``max_transition`` limits above 0.8 ns (2.5074 ns in the standard
+cells, 1 ns on some SRAM pins and in the SRAM defaults), which are 0.8 ns. The
 factor 1.08 and the limits of 0.8 ns and 0.35 ns are constants of the script.
 Only 0.8 ns is compared with the kit, and the tests hold all three at their
 values. The SDCs set both transition limits on their own.

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import functools
 import os
 import re
 import sys
@@ -82,6 +83,331 @@ def numbers(span):
     return [float(value) for value in NUMBER.findall(span)]
 
 
+# LIBERTY READER
+
+TOKEN = re.compile(r"""
+    (?P<skip>[ \t\r\f]+|\\\r?\n|/\*.*?\*/)
+  | (?P<string>"(?:[^"\\]|\\.)*")
+  | (?P<newline>\n)
+  | (?P<mark>[(){}:;,])
+  | (?P<word>(?:\[[^\]\n]*\]|[^\s(){}:;,"\[\]\\])+)
+  | (?P<other>.)
+""", re.S | re.X)
+
+
+class Group:
+    __slots__ = ("kind", "args", "attributes", "groups")
+
+    def __init__(self, kind, args):
+        self.kind, self.args = kind, args
+        self.attributes, self.groups = [], []
+
+    def first(self, name, default=""):
+        return next((value for key, value in self.attributes if key == name), default)
+
+
+def unquote(token):
+    return token[1:-1] if token.startswith('"') else token
+
+
+@functools.lru_cache(maxsize=4)
+def parse(text):
+    tokens = [(match.lastgroup, match.group(), match.start())
+              for match in TOKEN.finditer(text) if match.lastgroup != "skip"]
+    tokens.append(("end", "", len(text)))
+
+    def fail(index, message):
+        line = text.count("\n", 0, tokens[index][2]) + 1
+        raise GradeError(f"line {line}: {message}")
+
+    def next_token(index):
+        while tokens[index][0] == "newline":
+            index += 1
+        return index
+
+    def arguments(index):
+        args, part = [], []
+        while tokens[index][1] != ")":
+            kind, token, _ = tokens[index]
+            if kind in ("end", "other") or token in "{}:;(":
+                fail(index, f"unexpected {token or 'end of file'} in a parameter list")
+            if token == ",":
+                args.append(" ".join(part))
+                part = []
+            elif kind != "newline":
+                part.append(unquote(token))
+            index += 1
+        if part or args:
+            args.append(" ".join(part))
+        return tuple(args), index + 1
+
+    def body(index, group):
+        while True:
+            kind, token, _ = tokens[index]
+            if kind == "newline" or token == ";":
+                index += 1
+                continue
+            if token == "}" or kind == "end":
+                return index
+            if kind != "word":
+                fail(index, f"unexpected {token}")
+            mark = next_token(index + 1)
+            if tokens[mark][1] == ":":
+                index, value = mark + 1, []
+                while tokens[index][0] not in ("newline", "end") and tokens[index][1] not in ";}":
+                    if tokens[index][0] == "other" or tokens[index][1] in "{(:":
+                        fail(index, f"unexpected {tokens[index][1]} in the value of {token}")
+                    value.append(unquote(tokens[index][1]))
+                    index += 1
+                if not value:
+                    fail(index, f"{token} has no value")
+                group.attributes.append((token, " ".join(value)))
+            elif tokens[mark][1] == "(":
+                args, index = arguments(mark + 1)
+                opening = next_token(index)
+                if tokens[opening][1] == "{":
+                    child = Group(token, args)
+                    index = body(opening + 1, child)
+                    if tokens[index][1] != "}":
+                        fail(index, f"{token} ({', '.join(args)}) is not closed")
+                    index += 1
+                    group.groups.append(child)
+                else:
+                    group.attributes.append((token, args))
+            else:
+                fail(mark, f"{token} is neither an attribute nor a group")
+
+    top = Group("", ())
+    index = body(0, top)
+    if tokens[index][0] != "end":
+        fail(index, "unbalanced braces")
+    if [group.kind for group in top.groups] != ["library"] or top.attributes:
+        raise GradeError("the file does not hold exactly one library group")
+    return top.groups[0]
+
+
+# COMPARISON WITH THE KIT
+# The aged view is the max-delay view of sign-off, so every value that makes a path, a
+# load or the power look better than the kit's slow corner loosens it.
+BELOW, ABOVE = "below", "above"
+DIRECTION = {
+    "delay": BELOW,            # a shorter delay hides late arrivals
+    "transition": BELOW,       # a faster slew shortens the next stage's delay
+    "setup": BELOW,            # a shorter requirement accepts later data
+    "hold": BELOW,             # a shorter requirement accepts earlier data changes
+    "recovery": BELOW,         # setup of the asynchronous controls
+    "removal": BELOW,          # hold of the asynchronous controls
+    "non_seq_setup": BELOW,
+    "non_seq_hold": BELOW,
+    "nochange": BELOW,
+    "min_pulse_width": BELOW,  # a shorter pulse passes
+    "minimum_period": BELOW,
+    "pin capacitance": BELOW,  # a lighter pin load shortens the driver's delay
+    "min_capacitance": BELOW,  # a lower floor admits loads the kit excludes
+    "max_capacitance": ABOVE,  # a higher limit admits loads beyond the characterized range
+    "max_transition": ABOVE,   # likewise for slews
+    "max_fanout": ABOVE,
+    "internal_power": BELOW,   # less switching energy understates power and IR drop
+    "leakage": BELOW,          # likewise for static power
+}
+CONSTRAINTS = ("non_seq_setup", "non_seq_hold", "setup", "hold", "recovery", "removal", "nochange",
+               "min_pulse_width", "minimum_period")
+PIN_GROUPS = ("pin", "bus", "bundle")
+PIN_ATTRIBUTES = {
+    "capacitance": "pin capacitance",
+    "rise_capacitance": "pin capacitance",
+    "fall_capacitance": "pin capacitance",
+    "rise_capacitance_range": "pin capacitance",
+    "fall_capacitance_range": "pin capacitance",
+    "max_capacitance": "max_capacitance",
+    "min_capacitance": "min_capacitance",
+    "max_transition": "max_transition",
+    "max_fanout": "max_fanout",
+}
+ATTRIBUTES = {
+    "default_input_pin_cap": "pin capacitance",
+    "default_inout_pin_cap": "pin capacitance",
+    "default_output_pin_cap": "pin capacitance",
+    "default_max_capacitance": "max_capacitance",
+    "default_max_transition": "max_transition",
+    "default_max_fanout": "max_fanout",
+    "default_cell_leakage_power": "leakage",
+    "cell_leakage_power": "leakage",
+}
+IDENTITY = ("related_pin", "timing_type", "timing_sense", "when", "related_pg_pin", "related_output_pin",
+            "related_bus_pins")
+INDEXES = ("index_1", "index_2", "index_3")
+
+
+class Tally(dict):
+    """Values compared per kind, with the worst aged/kit ratio over positive kit values."""
+
+    def __init__(self):
+        super().__init__()
+        self.tables = 0
+
+    def add(self, kind, kit_value, value):
+        count, worst = self.get(kind, (0, None))
+        if kit_value > 0 and kind in DIRECTION:
+            ratio = value / kit_value
+            if worst is None or (ratio < worst if DIRECTION[kind] == BELOW else ratio > worst):
+                worst = ratio
+        self[kind] = (count + 1, worst)
+
+
+def float_values(values, label, name):
+    try:
+        return [float(value) for value in values]
+    except ValueError:
+        raise GradeError(f"{label}: {name} is not a number ({' '.join(values)})") from None
+
+
+def table_kind(kind, parent):
+    if parent.kind == "timing":
+        if kind in ("cell_rise", "cell_fall"):
+            return "delay"
+        if kind in ("rise_transition", "fall_transition"):
+            return "transition"
+        if kind in ("rise_constraint", "fall_constraint"):
+            timing_type = parent.first("timing_type")
+            return next((prefix for prefix in CONSTRAINTS if timing_type.startswith(prefix)), None)
+    if parent.kind == "internal_power" and kind in ("rise_power", "fall_power", "power"):
+        return "internal_power"
+    return None
+
+
+def group_key(group):
+    # The aged corner's names are read back as the kit's, so the two views pair up.
+    args = tuple(arg.replace(AGED, SLOW) for arg in group.args) if group.kind in ("library", "operating_conditions") else group.args
+    identity = tuple((name, value) for name, value in group.attributes if name in IDENTITY) \
+        if group.kind in ("timing", "internal_power", "leakage_power") else ()
+    return group.kind, args, identity
+
+
+def group_label(group, parent_label):
+    if group.kind == "cell":
+        return group.args[0]
+    if group.kind in PIN_GROUPS + ("pg_pin",):
+        return f"{parent_label}/{group.args[0]}"
+    if group.kind == "timing":
+        label = f"{parent_label} {group.first('timing_type', 'combinational')} arc from {group.first('related_pin', '?')}"
+    elif group.kind == "internal_power":
+        label = f"{parent_label} internal_power" + (f" from {group.first('related_pin')}" if group.first("related_pin") else "")
+    elif group.kind == "leakage_power":
+        label = f"{parent_label} leakage_power"
+    else:
+        return f"{parent_label} {group.kind}" + (f" ({', '.join(group.args)})" if group.args else "")
+    return label + (f" when {group.first('when')}" if group.first("when") else "")
+
+
+def compare_value(kind, kit_value, value, label, tally, factor=None):
+    if value < kit_value if DIRECTION[kind] == BELOW else value > kit_value:
+        raise GradeError(f"{label}: {kind} value {value:g} is {DIRECTION[kind]} the kit's {kit_value:g}")
+    if factor and abs(value - kit_value * factor) > 1e-6 * max(1.0, abs(kit_value)):
+        raise GradeError(f"{label}: {kind} value {value:g} is not {factor} times the kit's {kit_value:g}")
+    tally.add(kind, kit_value, value)
+
+
+def compare_table(kind, kit, derived, label, tally, factor):
+    for name in INDEXES:
+        if kit.first(name, None) != derived.first(name, None):
+            raise GradeError(f"{label}: {name} differs from the kit's")
+    kit_rows, rows = kit.first("values", ()), derived.first("values", ())
+    kit_shape, shape = [len(numbers(row)) for row in kit_rows], [len(numbers(row)) for row in rows]
+    if kit_shape != shape:
+        raise GradeError(f"{label}: the table has {len(shape)} rows of {shape[:1] or [0]} values, the kit's {len(kit_shape)} of {kit_shape[:1] or [0]}")
+    for kit_value, value in zip(numbers(" ".join(kit_rows)), numbers(" ".join(rows))):
+        compare_value(kind, kit_value, value, label, tally, factor if kind in ("delay", "transition") else None)
+
+
+def compare_attributes(kit, derived, label, tally, skip):
+    kit_values, values = {}, {}
+    for name, value in kit.attributes:
+        kit_values.setdefault(name, []).append(value)
+    for name, value in derived.attributes:
+        values.setdefault(name, []).append(value)
+    added = sorted(values.keys() - kit_values.keys())
+    if added:
+        raise GradeError(f"{label}: {added[0]} is not in the kit")
+    for name, kit_list in kit_values.items():
+        value_list = values.get(name, [])
+        if len(value_list) != len(kit_list):
+            raise GradeError(f"{label}: {name} appears {len(value_list)} times, {len(kit_list)} in the kit")
+        if name in skip:
+            continue
+        kind = PIN_ATTRIBUTES.get(name) if kit.kind in PIN_GROUPS else ATTRIBUTES.get(name)
+        if kit.kind == "leakage_power" and name == "value":
+            kind = "leakage"
+        for kit_value, value in zip(kit_list, value_list):
+            if kind:
+                kit_numbers = float_values(kit_value if isinstance(kit_value, tuple) else kit_value.split(), label, name)
+                these = float_values(value if isinstance(value, tuple) else value.split(), label, name)
+                if len(kit_numbers) != len(these):
+                    raise GradeError(f"{label}: {name} has {len(these)} values, {len(kit_numbers)} in the kit")
+                for kit_number, number in zip(kit_numbers, these):
+                    compare_value(kind, kit_number, number, f"{label} {name}", tally)
+            elif name == "default_operating_conditions" and value.replace(AGED, SLOW) == kit_value:
+                tally.add("other", 0, 0)
+            elif value != kit_value:
+                raise GradeError(f"{label}: {name} is {value}, the kit's is {kit_value}")
+            else:
+                tally.add("other", 0, 0)
+
+
+def compare_group(kit, derived, parent, label, tally, factor):
+    table = table_kind(kit.kind, parent) if parent else None
+    compare_attributes(kit, derived, label, tally, INDEXES + ("values",) if table else ())
+    if table:
+        compare_table(table, kit, derived, label, tally, factor)
+        tally.tables += 1
+
+    kit_groups, groups = {}, {}
+    for group in kit.groups:
+        kit_groups.setdefault(group_key(group), []).append(group)
+    for group in derived.groups:
+        groups.setdefault(group_key(group), []).append(group)
+    for key, group_list in groups.items():
+        if len(group_list) > len(kit_groups.get(key, [])):
+            raise GradeError(f"{group_label(group_list[-1], label)} is not in the kit")
+    for key, kit_list in kit_groups.items():
+        group_list = groups.get(key, [])
+        if len(group_list) < len(kit_list):
+            raise GradeError(f"{group_label(kit_list[len(group_list)], label)} is in the kit but missing in the derived view")
+        for kit_group, group in zip(kit_list, group_list):
+            compare_group(kit_group, group, kit, group_label(kit_group, label), tally, factor)
+
+
+def read_view(text, where, view):
+    try:
+        return parse(text)
+    except GradeError as error:
+        raise GradeError(f"{where}: {view} view, {error}") from None
+
+
+def check_tightened(kit_text, aged_text, where, factor=AGING):
+    """Every value of the aged view is the kit's or tighter, and every delay and transition is the kit's times AGING."""
+    kit, aged = read_view(kit_text, where, "kit"), read_view(aged_text, where, "aged")
+    tally = Tally()
+    try:
+        compare_group(kit, aged, None, "library", tally, factor)
+    except GradeError as error:
+        raise GradeError(f"{where}: {error}") from None
+    for kind in ("delay", "transition", "pin capacitance", "max_transition"):
+        if kind not in tally:
+            raise GradeError(f"{where}: no {kind} values found to compare with the kit")
+    return tally
+
+
+def summary(tally):
+    lines = [f"  {'kind':<16} {'values':>8}  worst aged/kit"]
+    for kind in [*DIRECTION, "other"]:
+        if kind in tally:
+            count, worst = tally[kind]
+            worst = "identical" if kind == "other" else "-" if worst is None else f"{worst:.6g}"
+            lines.append(f"  {kind:<16} {count:>8}  {worst}")
+    return "\n".join(lines)
+
+
 # TABLE CHECKS
 
 def check_arcs(text, where):
@@ -104,28 +430,7 @@ def check_arcs(text, where):
     return arcs
 
 
-def check_tightened(kit_text, aged_text, where):
-    """Every table of the aged view is the kit's times AGING, and no limit is looser."""
-    kit_tables, aged_tables = tables(kit_text), tables(aged_text)
-    if [name for name, *_ in kit_tables] != [name for name, *_ in aged_tables]:
-        raise GradeError(f"{where}: the aged view does not hold the kit's tables in the kit's order")
-    for (name, kit_start, kit_end), (_, start, end) in zip(kit_tables, aged_tables):
-        kit_values, values = numbers(kit_text[kit_start:kit_end]), numbers(aged_text[start:end])
-        if len(kit_values) != len(values):
-            raise GradeError(f"{where}: a {name} table changed shape")
-        for kit_value, value in zip(kit_values, values):
-            if value < kit_value:
-                raise GradeError(f"{where}: {name} value {value} is below the kit's {kit_value}")
-            if abs(value - kit_value * AGING) > 1e-6 * max(1.0, abs(kit_value)):
-                raise GradeError(f"{where}: {name} value {value} is not {AGING} times the kit's {kit_value}")
-    kit_limits = NUMBER.findall(" ".join(re.findall(r"max_transition\s*:\s*\"?([^;\"]+)", kit_text)))
-    limits = NUMBER.findall(" ".join(re.findall(r"max_transition\s*:\s*\"?([^;\"]+)", aged_text)))
-    if len(kit_limits) != len(limits):
-        raise GradeError(f"{where}: max_transition attributes were added or lost")
-    for kit_value, value in zip(map(float, kit_limits), map(float, limits)):
-        if value > kit_value:
-            raise GradeError(f"{where}: max_transition {value} is looser than the kit's {kit_value}")
-    return len(aged_tables)
+
 
 
 # SCALING
@@ -232,12 +537,14 @@ def main(argv=None):
     parser.add_argument("--lib", action="append", help="a slow-corner Liberty in place of the kit's list (repeatable)")
     parser.add_argument("--tech-lef", default=TECH_LEF)
     parser.add_argument("--factor", type=float, default=AGING)
+    parser.add_argument("--check", action="store_true", help="compare the aged views already in --out with the kit, derive nothing")
     args = parser.parse_args(argv)
 
     try:
         sources = [Path(path) for path in args.lib] if args.lib else [kit_library(name) for name in LIBRARIES]
         out = Path(args.out)
-        out.mkdir(parents=True, exist_ok=True)
+        if not args.check:
+            out.mkdir(parents=True, exist_ok=True)
 
         written, kit_texts = [], []
         for source in sources:
@@ -248,12 +555,16 @@ def main(argv=None):
             kit_text = source.read_text()
             kit_texts.append(kit_text)
             arcs = check_arcs(kit_text, source.name)
-            aged_text = age(kit_text, args.factor)
-            count = check_tightened(kit_text, aged_text, source.name)
             target = out / source.name.replace(SLOW, AGED)
-            target.write_text(aged_text)
+            aged_text = target.read_text() if args.check else age(kit_text, args.factor)
+            tally = check_tightened(kit_text, aged_text, source.name)
+            if not args.check:
+                target.write_text(aged_text)
             written.append(target)
-            print(f"{target}: {count} tables over {arcs} arcs times {args.factor:g}")
+            print(f"{target}: {tally.tables} tables over {arcs} arcs, delays and transitions times {AGING:g}, nothing looser than the kit")
+            print(summary(tally))
+        if args.check:
+            return 0
 
         if kit_default_limit(kit_texts) < MAX_TRANSITION:
             raise GradeError(f"a kit library's default max_transition is below {MAX_TRANSITION} ns; the design-wide limit must follow it")

@@ -8,11 +8,28 @@ sys.path.insert(0, str(Path(__file__).parent))
 import derive_grade  # noqa: E402
 
 SRAM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+SRAM_64 = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+STDCELL = "sg13g2_stdcell"
 
 
 @pytest.fixture(scope="module")
 def kit_sram():
     return derive_grade.kit_library(SRAM)
+
+
+def kit_and_aged(folder, name):
+    kit = (derive_grade.expand(folder) / f"{name}_slow_1p08V_125C.lib").read_text()
+    return kit, derive_grade.age(kit, 1.08)
+
+
+@pytest.fixture(scope="module")
+def sram_views():
+    return kit_and_aged(derive_grade.SRAM_LIB, SRAM_64)
+
+
+@pytest.fixture(scope="module")
+def stdcell_views():
+    return kit_and_aged(derive_grade.PLATFORM_LIB, STDCELL)
 
 
 def first_values(text, table):
@@ -68,9 +85,8 @@ def test_scaled_down_table_is_caught(kit_sram):
     kit = kit_sram.read_text()
     aged = derive_grade.age(kit, 1.08)
     name, start, end = derive_grade.tables(aged)[0]
-    values = derive_grade.numbers(aged[start:end])
-    shrunk = ", ".join(f"{value * 0.9:.9g}" for value in values)
-    lowered = aged[:start] + f'"{shrunk}"' + aged[end:]
+    shrunk = derive_grade.NUMBER.sub(lambda number: f"{float(number.group()) * 0.9:.9g}", aged[start:end])
+    lowered = aged[:start] + shrunk + aged[end:]
     with pytest.raises(derive_grade.GradeError, match="below the kit's"):
         derive_grade.check_tightened(kit, lowered, kit_sram.name)
 
@@ -80,8 +96,90 @@ def test_loosened_limit_is_caught(kit_sram):
     aged = derive_grade.age(kit, 1.08)
     loosened = aged.replace('max_transition     : "0.5952"', 'max_transition     : "0.9"', 1)
     assert loosened != aged
-    with pytest.raises(derive_grade.GradeError, match="looser than the kit's"):
+    with pytest.raises(derive_grade.GradeError, match="max_transition value 0.9 is above the kit's 0.5952"):
         derive_grade.check_tightened(kit, loosened, kit_sram.name)
+
+
+# COMPARISON WITH THE KIT
+
+def scale_table(text, anchor, table, factor):
+    start = re.search(anchor, text, re.S).end()
+    match = re.compile(rf"\b{table}\s*\([^)]*\)\s*\{{[^{{}}]*?values\s*\((.*?)\)\s*;", re.S).search(text, start)
+    scaled = derive_grade.NUMBER.sub(lambda number: f"{float(number.group()) * factor:.9g}", match.group(1))
+    return text[:match.start(1)] + scaled + text[match.end(1):]
+
+
+def scale_attribute(text, anchor, name, factor):
+    start = re.search(anchor, text, re.S).end()
+    match = re.compile(rf"\b{name}\s*:\s*\"?({derive_grade.NUMBER.pattern})").search(text, start)
+    return text[:match.start(1)] + f"{float(match.group(1)) * factor:.9g}" + text[match.end(1):]
+
+
+def cut_group(text, anchor, opening):
+    start = re.search(anchor, text, re.S).end()
+    match = re.compile(opening).search(text, start)
+    end = derive_grade.group_end(text, match.end() - 1)
+    return text[:match.start()] + text[end + 1:]
+
+
+def test_kit_views_pass(sram_views, stdcell_views):
+    tally = derive_grade.check_tightened(*stdcell_views, STDCELL)
+    for kind in ("delay", "transition", "setup", "hold", "recovery", "removal", "min_pulse_width", "pin capacitance",
+                 "min_capacitance", "max_capacitance", "max_transition", "internal_power", "leakage"):
+        assert tally[kind][0] > 0, kind
+    assert tally["delay"][1] == pytest.approx(1.08)
+    assert tally["setup"][1] == pytest.approx(1.0)
+    tally = derive_grade.check_tightened(*sram_views, SRAM_64)
+    for kind in ("delay", "setup", "hold", "pin capacitance", "max_capacitance", "internal_power"):
+        assert tally[kind][0] > 0, kind
+
+
+@pytest.mark.parametrize("library, edit, message", [
+    (SRAM_64, lambda text: scale_table(text, r"pin\(A_WEN\).*?setup_rising", "rise_constraint", 0.5),
+     r"RM_IHPSG13_1P_256x64_c2_bm_bist/A_WEN setup_rising arc from A_CLK .*setup value 0\.\d+ is below the kit's"),
+    (SRAM_64, lambda text: scale_attribute(text, r"bus\(A_DOUT\)", "max_capacitance", 1.5),
+     r"RM_IHPSG13_1P_256x64_c2_bm_bist/A_DOUT max_capacitance: max_capacitance value 0.096 is above the kit's 0.064$"),
+    (SRAM_64, lambda text: scale_attribute(text, r"pin\(A_WEN\)", "capacitance", 0.9),
+     r"RM_IHPSG13_1P_256x64_c2_bm_bist/A_WEN capacitance: pin capacitance value .* is below the kit's 0.00313551"),
+    (STDCELL, lambda text: scale_table(text, r"cell \(sg13g2_dfrbp_1\).*?hold_rising", "rise_constraint", 0.5),
+     r"sg13g2_dfrbp_1/D hold_rising arc from CLK rise_constraint .*hold value 0.0172161 is below the kit's 0.0344321"),
+    (STDCELL, lambda text: scale_attribute(text, r"cell \(sg13g2_dfrbp_1\)", "value", 0.9),
+     r"sg13g2_dfrbp_1 leakage_power when !CLK&!D&!RESET_B&!Q&Q_N value: leakage value .* is below the kit's 2300.37"),
+    (STDCELL, lambda text: scale_table(text, r"cell \(sg13g2_dfrbp_1\).*?pin \(D\)", "rise_power", 0.9),
+     r"sg13g2_dfrbp_1/D internal_power .*internal_power value .* is below the kit's"),
+    (STDCELL, lambda text: cut_group(text, r"cell \(sg13g2_dfrbp_1\).*?pin \(D\)", r"timing \(\) \{"),
+     r"sg13g2_dfrbp_1/D hold_rising arc from CLK is in the kit but missing"),
+    (STDCELL, lambda text: cut_group(text, r"cell \(sg13g2_dfrbp_1\)", r"pin \(Q_N\) \{"),
+     r"sg13g2_dfrbp_1/Q_N is in the kit but missing"),
+    (STDCELL, lambda text: cut_group(text, r"library", r"cell \(sg13g2_a21o_1\) \{"),
+     r"sg13g2_a21o_1 is in the kit but missing"),
+    (STDCELL, lambda text: cut_group(text, r"cell \(sg13g2_dfrbp_1\).*?setup_rising;", r"rise_constraint \([^)]*\) \{"),
+     r"sg13g2_dfrbp_1/D setup_rising arc from CLK rise_constraint \(CONSTRAINT_4x4\) is in the kit but missing"),
+    (STDCELL, lambda text: re.sub(r'(cell \(sg13g2_dfrbp_1\).*?setup_rising;.*?index_1 \("0.0186, 0.51636, 1.263, )2.5074', r"\g<1>1.5", text, count=1, flags=re.S),
+     r"sg13g2_dfrbp_1/D setup_rising arc from CLK rise_constraint \(CONSTRAINT_4x4\): index_1 differs"),
+    (STDCELL, lambda text: re.sub(r'(cell \(sg13g2_dfrbp_1\).*?setup_rising;.*?values \( \\\s*"[^"]*"), \\\s*"[^"]*"', r"\1", text, count=1, flags=re.S),
+     r"sg13g2_dfrbp_1/D setup_rising arc from CLK rise_constraint \(CONSTRAINT_4x4\): the table has 3 rows"),
+    (STDCELL, lambda text: text.replace("area : 52.6176;", "area 52.6176;", 1),
+     r"aged view, line \d+: area is neither an attribute nor a group"),
+    (STDCELL, lambda text: text.replace("area : 52.6176;", "area : 52.6176; }", 1),
+     r"aged view, line \d+: unbalanced braces"),
+])
+def test_loosened_view_is_caught(sram_views, stdcell_views, library, edit, message):
+    kit, aged = sram_views if library == SRAM_64 else stdcell_views
+    bad = edit(aged)
+    assert bad != aged
+    with pytest.raises(derive_grade.GradeError, match=message):
+        derive_grade.check_tightened(kit, bad, library)
+
+
+def test_check_mode_reads_written_views(tmp_path, kit_sram, capsys):
+    assert derive_grade.main(["--out", str(tmp_path), "--lib", str(kit_sram)]) == 0
+    assert derive_grade.main(["--out", str(tmp_path), "--lib", str(kit_sram), "--check"]) == 0
+    assert re.search(r"setup +\d+ +1\n", capsys.readouterr().out)
+    view = tmp_path / f"{SRAM}_aged_1p08V_125C.lib"
+    view.write_text(scale_attribute(view.read_text(), r"pin\(A_WEN\)", "capacitance", 0.5))
+    assert derive_grade.main(["--out", str(tmp_path), "--lib", str(kit_sram), "--check"]) == 1
+    assert "A_WEN capacitance: pin capacitance value" in capsys.readouterr().err
 
 
 def test_narrow_trunk_spacing_fails():
