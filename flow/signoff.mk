@@ -73,6 +73,15 @@ trunk-report-%:
 	$(OPENROAD) -python -exit tests/trunk_report.py --odb $(FINAL_DB) $(CLOCKS) \
 	  --report build/$*/reports/trunk_report.txt
 
+# The trunk stage against the routed level it starts from, which may differ in metal only
+.PHONY: metal-only-%
+metal-only-%:
+	mkdir -p build/$*/reports
+	$(OPENROAD) -python -exit -threads 1 tests/metal_only.py \
+	  --before build/$*/results/ihp-sg13g2/$*/eco/6_final.odb \
+	  --after build/$*/results/ihp-sg13g2/$*/trunk/6_final.odb \
+	  --report build/$*/reports/metal_only.txt
+
 # Every register on the clock root it had at placement, clock gate clones counted as their gate
 .PHONY: clock-roots-%
 clock-roots-lrp_rx: FINAL_DB = $(RX_FINAL_DIR)/6_final.odb

@@ -24,6 +24,7 @@ step bins tests/run_bins.sh
 step xcheck make xcheck test-xcheck
 step layout_checks make test-layout-checks
 step report_checks python3 -m pytest -q tests/test_timing_summary.py
+step metal_only python3 -m pytest -q tests/test_metal_only.py
 rx_db=build/lrp_rx/results/ihp-sg13g2/lrp_rx/base/3_3_place_gp.odb
 top_netlist=build/lrp_top/results/ihp-sg13g2/lrp_top/base/1_2_yosys.v
 step flow bash -c "set -e
