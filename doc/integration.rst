@@ -175,32 +175,23 @@ the 0.7 ns target (0.294 ns typical, 0.186 ns fast, final run (f7f8171)). Its
 earliest sink is port A of the log SRAM and its latest a bank register of
 ``u_rx3``.
 
-The hand-off Liberty view of the final run (f7f8171) gives ``clk`` a
-``min_clock_tree_path`` of 1.995 ns and a ``max_clock_tree_path`` of 0.923 ns
-at slow (rising edge), so its maximum lies below its minimum. Neither value is
-the insertion delay to the block's registers. ``flow/scripts/views_lib.tcl``
-writes the view without the SDC's driving cell, and the writer leaves the
-derates out. Timed the same way, the sign-off database and SPEF give both
-values again to within 0.1 ps:
+The hand-off Liberty views carry no ``min_clock_tree_path`` or
+``max_clock_tree_path`` values on either clock pin. OpenSTA's
+``write_timing_model`` ends a clock tree path at the first clock pin of a hard
+block, a partition's or an SRAM's, so the values it writes for ``clk`` are not
+the block's insertion delay. In the views of release 1.0 they were 1.995 ns to
+port A of the log SRAM and 0.923 ns to ``u_rx3/clk`` at slow (rising edge),
+the maximum below the minimum, because the partition's own insertion of up to
+1.505 ns was left out. The ``ring_clk`` values spanned that clock's sinks but,
+like those of ``clk``, left out the driving cell that the SDC puts on the pin.
+``make handoff`` therefore removes the clock tree paths of both pins at every
+corner (``flow/scripts/remove_clock_tree_paths.py``), and
+``make handoff-readback`` fails when the top's view carries any.
 
-- The minimum is the delay to port A of the log SRAM, the earliest ``clk``
-  sink.
-- The maximum is the delay to ``u_rx3/clk`` alone (0.913 to 0.923 ns over the
-  four partition pins). With the partition's own insertion from its view
-  added (up to 1.505 ns), that pin is the latest sink of the block at
-  2.427 ns, which is why the writer takes it, but it writes only the delay up
-  to the pin.
-
-With the ``sg13g2_buf_4`` and the derates the partition pins arrive at 1.06 to
-1.18 ns instead (table above). The falling-edge maximum of the view
-(2.452 ns) comes from a top register. The ``ring_clk`` values
-(1.141 and 1.277 ns at slow) do span that clock's sinks, from its earliest
-register to port B of the log SRAM.
-
-The chip should therefore balance ``clk`` to the register arrival in the
-table above, the mean of 2.328 ns at slow with the ``sg13g2_buf_4`` on the pin
-(2.130 ns for an ideal edge at the pin), because the port budgets are counted
-from it. The view's clock tree path values must not be used for balancing.
+The chip should balance ``clk`` to the register arrival in the table above,
+the mean of 2.328 ns at slow with the ``sg13g2_buf_4`` on the pin (2.130 ns
+for an ideal edge at the pin), because the port budgets are counted from it.
+``ring_clk`` is balanced to its own register arrival in the same table.
 
 
 Resets
@@ -442,12 +433,24 @@ feed both ends of every strap.
 Keep-outs and routing layers
 ============================
 
-The abstract obstructs Metal1 to TopMetal2 over the rectangle from (0, 0) to
-(4,256.64, 2,121.21) um (final run (f7f8171)). No layer over the block is left
-free for the chip, so chip routing goes around the block, and signals reach
+The abstract obstructs Metal1 to TopMetal1 over the rectangle from (0, 0) to
+(4,256.64, 2,121.21) um. Chip routing goes around the block, and signals reach
 their pins from outside the south edge on Metal2 and the west edge on Metal3.
 Only the east strip of 10.08 um and the north strip of 10.71 um lie outside
 the obstruction.
+
+TopMetal2 is obstructed over the same rectangle except for one lane along
+each supply strap. A lane runs from the west to the east die edge and is 2 um
+(the layer's spacing) wider than its strap on both sides, so the chip's
+TopMetal2 can reach every strap at both ends, in line with it. This leaves
+1.0 um of obstruction between the two straps of a pair and 41.4 um between
+pairs (final run (f7f8171) layout, abstract as written by the present
+``make handoff``). ``flow/scripts/handoff_lef.tcl`` cuts the lanes out of the
+obstruction that ``write_abstract_lef`` writes, and stops if any layout shape
+other than the straps' own metal lies in a lane. ``make handoff-readback``
+checks every ``VDD`` and ``VSS`` shape of the abstract the same way: the shape,
+stretched along its length to both die edges and widened by its layer's
+spacing on both sides, must share no area with an obstruction on its layer.
 
 
 Hand-off views
@@ -467,17 +470,25 @@ made, go to ``build/handoff/lrp_rx``.
      - Routed layout of ``lrp_top`` with the partitions' routed layouts and
        the kit's SRAMs
    * - LEF
-     - Abstract with outline, pins and obstructions
+     - Abstract with outline, pins and obstructions, with a lane along every
+       supply strap left open on TopMetal2 (see Keep-outs and routing layers)
    * - Liberty
      - Timing models at ``slow_1p08V_125C``, ``aged_1p08V_125C``,
-       ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. At the fast corner the
-       SRAMs are modelled by the kit's -55 C view, the only fast view it has.
+       ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, without clock tree path
+       values (see Clocks). At the fast corner the SRAMs are modelled by the
+       kit's -55 C view, the only fast view it has.
    * - Netlist
      - Verilog netlist after routing, with scan
    * - SPEF
      - Extracted parasitics of the routed block, one file a corner
    * - SDC
      - Constraints of the ``func`` and ``shift`` modes
+
+The views handed off with release 1.0 carried the clock tree path values on
+``clk`` and ``ring_clk``, and their TopMetal2 obstruction covered the straps
+from x = 0, over the 10.08 um west margin, so a chip router could reach the
+straps only at their east ends. Views written from the same databases by the
+present ``make handoff`` correct both and should replace those of release 1.0.
 
 
 Grade derivation
@@ -527,50 +538,20 @@ The script stops with an error, and writes no ``grade.tcl``, when:
 - a delay arc has no ``cell_rise`` or ``cell_fall`` table, or a cell table
   without the transition table of the same edge,
 - a scaled value would fall below the kit's,
-- a cell, pin, arc, table or attribute of the kit is missing in the aged view,
-  or the aged view holds one that the kit does not,
-- a table has another index or shape than the kit's, or a delay or
-  transition value is not 1.08 times the kit's (to within 10^-6), so a
+- the aged view does not hold the kit's tables in the kit's order and shape,
+  or any value is not 1.08 times the kit's (to within 10^-6), so a
   factor other than 1.08 fails whether tighter or looser,
-- any value of the table below loosens the kit, or any other attribute
-  differs from the kit's (the corner's name aside),
+- a ``max_transition`` attribute is added, lost or looser than the kit's,
 - a kit library's default ``max_transition`` is below 0.8 ns, because the
   design-wide limit would then be looser than the kit,
 - the doubled spacing is below what the kit's parallel-run spacing table asks
   at the doubled width.
 
-The aged view is the max-delay view of sign-off, so a value loosens the kit
-when it makes a path, a load or the power look better than the slow corner.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - Values of every cell and pin
-     - Fails when the aged value is
-   * - ``cell_rise``, ``cell_fall``, ``rise_transition``, ``fall_transition``
-     - below the kit's
-   * - Setup, hold, recovery, removal, non-sequential and minimum pulse width
-       tables
-     - below the kit's
-   * - ``capacitance``, ``rise_capacitance``, ``fall_capacitance``, their
-       ranges, the default pin capacitances and ``min_capacitance``
-     - below the kit's
-   * - ``max_capacitance``, ``max_transition``, ``max_fanout`` and their
-       library defaults
-     - above the kit's
-   * - ``internal_power`` tables, ``leakage_power`` values and
-       ``cell_leakage_power``
-     - below the kit's
-
-Constraint tables are compared value by value, so halving a table of negative
-setup values tightens it and passes. For each view the script prints the
-number of values compared per kind and the worst ratio of aged to kit value,
-and ``--check`` compares the views already in ``--out`` with the kit without
-deriving them. The check of ``build/grade`` passes. Every delay and
-transition there is 1.08 times the kit's and every other value equals it,
-except the ``max_transition`` limits above 0.8 ns (2.5074 ns in the standard
-cells, 1 ns on some SRAM pins and in the SRAM defaults), which are 0.8 ns. The
+The check does not cover everything that could loosen. Setup, hold,
+recovery and removal tables, pin capacitances, capacitance limits and power
+tables are copied from the kit unchanged but are never compared with it. A
+copy of the aged 256x64 SRAM view with its setup table halved, its
+``max_capacitance`` raised or a pin capacitance lowered passes the check. The
 factor 1.08 and the limits of 0.8 ns and 0.35 ns are constants of the script.
 Only 0.8 ns is compared with the kit, and the tests hold all three at their
 values. The SDCs set both transition limits on their own.
@@ -728,8 +709,3 @@ levels among them (+0.053 ns setup at aged, +0.059 ns hold at fast).
 - Metal2 and Metal3 segments of trunk nets lie more than 3 um from the net's
   pins, 137 on 89 nets at the top and 882 on 458 nets in the partition
   (final run (f7f8171)).
-- The hand-off Liberty views of the final run (f7f8171) carry clock tree path
-  values on ``clk`` that are not the block's insertion delay (see Clocks).
-- The abstract obstructs TopMetal2 from x = 0, so the 10.08 um between the
-  west die edge and the west ends of the supply straps is covered. As written
-  it lets a router reach only the east ends of the straps.

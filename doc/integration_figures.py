@@ -415,13 +415,46 @@ def ir_section(report, build):
 
 
 def keepout_section(report, build, lef):
-    (width, height), _, obstructions = lef
+    (width, height), pins, obstructions = lef
+    source = build.source("handoff", "lrp_top", "lrp_top.lef")
+    by_layer = collections.defaultdict(list)
+    for layer, *rect in obstructions:
+        by_layer[layer].append(rect)
     rows = []
-    for layer, x0, y0, x1, y1 in obstructions:
-        rows.append([layer, f"({x0:.2f}, {y0:.2f})", f"({x1:.2f}, {y1:.2f})", f"{width - x1:.2f}", f"{height - y1:.2f}"])
+    for layer, rects in by_layer.items():
+        x0, y0 = min(r[0] for r in rects), min(r[1] for r in rects)
+        x1, y1 = max(r[2] for r in rects), max(r[3] for r in rects)
+        rows.append([layer, len(rects), f"({x0:.2f}, {y0:.2f})", f"({x1:.2f}, {y1:.2f})", f"{width - x1:.2f}",
+                     f"{height - y1:.2f}"])
     report.title("Keep-outs")
-    report.table(build.source("handoff", "lrp_top", "lrp_top.lef"),
-                 ["layer", "lower left um", "upper right um", "free east um", "free north um"], rows)
+    report.table(source, ["layer", "rectangles", "lower left um", "upper right um", "free east um", "free north um"],
+                 rows)
+
+    # Supply straps against the obstruction of their layer
+    rows = []
+    for net in ("VDD", "VSS"):
+        gaps = []
+        free = 0
+        for layer, x0, y0, x1, y1 in pins[net]:
+            horizontal = x1 - x0 >= y1 - y0
+            line = (0, y0, width, y1) if horizontal else (x0, 0, x1, height)
+            crossing = [r for r in by_layer.get(layer, [])
+                        if r[0] < line[2] and line[0] < r[2] and r[1] < line[3] and line[1] < r[3]]
+            if not crossing:
+                free += 1
+            for r in by_layer.get(layer, []):
+                if horizontal and r[0] < x1 and x0 < r[2]:
+                    gaps.append(max(r[1] - y1, y0 - r[3]))
+                elif not horizontal and r[1] < y1 and y0 < r[3]:
+                    gaps.append(max(r[0] - x1, x0 - r[2]))
+        if not gaps:
+            gap = "no obstruction beside"
+        else:
+            gap = "overlapped" if min(gaps) < 0 else f"{min(gaps):.2f}"
+        rows.append([net, len(pins[net]), f"{free} of {len(pins[net])}", gap])
+    report.table(f"{source}, obstructions on the straps' layer",
+                 ["net", "straps", "line to both die edges free",
+                  "narrowest gap to an obstruction um"], rows)
 
 
 # CLOCKS
@@ -443,6 +476,8 @@ def lib_clock_paths(path):
     for pin in ("clk", "ring_clk"):
         block = find(rf'pin\("{pin}"\)\s*\{{(.*?)\n    \}}', text, path, f"pin {pin}", re.S).group(1)
         for kind in ("min_clock_tree_path", "max_clock_tree_path"):
+            if f"timing_type : {kind};" not in block:
+                continue
             arc = find(rf"timing_type : {kind};\s*cell_rise\(scalar\)\s*\{{\s*values\(\"([-\d.]+)\"\);\s*\}}\s*"
                        rf"cell_fall\(scalar\)\s*\{{\s*values\(\"([-\d.]+)\"\);", block, path, f"{pin} {kind}")
             found[(pin, kind)] = arc.groups()
@@ -527,7 +562,8 @@ def clocks_section(report, build, timing, undriven):
         short = SHORT[corner]
         paths = lib_clock_paths(build.path("handoff", "lrp_top", f"lrp_top_{short}.lib"))
         for pin in ("clk", "ring_clk"):
-            rows.append([short, pin, *paths[(pin, "min_clock_tree_path")], *paths[(pin, "max_clock_tree_path")]])
+            values = [paths.get((pin, kind), ("none", "none")) for kind in ("min_clock_tree_path", "max_clock_tree_path")]
+            rows.append([short, pin, *values[0], *values[1]])
     report.table("handoff/lrp_top/lrp_top_CORNER.lib", ["corner", "pin", "min rise", "min fall", "max rise", "max fall"],
                  rows)
     rows = []

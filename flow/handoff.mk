@@ -79,7 +79,7 @@ define handoff_liberty
 	$(PYTHON) flow/scripts/liberty_pg.py $(2)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).lib)
 endef
 
-.PHONY: handoff handoff-lrp_rx handoff-lrp_top
+.PHONY: handoff handoff-lrp_rx handoff-lrp_top handoff-lrp_top-views
 handoff: handoff-lrp_rx handoff-lrp_top
 
 # The partition's views are those the top was built with.
@@ -94,13 +94,30 @@ handoff-lrp_rx: $(RX_FINAL_DIR)/6_final.gds abstract-lrp_rx
 	$(call handoff_check,lrp_rx,$(RX_DB))
 
 # The top's SDCs are written against the partition's hand-off views, so the partition goes first.
-handoff-lrp_top: $(TOP_FINAL_DIR)/6_final.gds handoff-lrp_rx
-	mkdir -p $(HANDOFF)/lrp_top $(HANDOFF_WORK)/lrp_top
+handoff-lrp_top: $(TOP_FINAL_DIR)/6_final.gds handoff-lrp_rx handoff-lrp_top-views
 	cp $(TOP_FINAL_DIR)/6_final.gds $(HANDOFF)/lrp_top/lrp_top.gds
 	cp constraints/lrp_top.sdc constraints/lrp_top.func.sdc constraints/lrp_top.shift.sdc $(HANDOFF)/lrp_top/
-	CELL=lrp_top LEVEL_DB=$(CURDIR)/$(TOP_FINAL_DIR)/6_final.odb VIEWS_DIR=$(HANDOFF)/lrp_top \
+	$(call handoff_netlists,lrp_top,$(TOP_FINAL_DIR)/6_final.odb)
+	$(call handoff_sdcs,lrp_top)
+	$(call handoff_check,lrp_top,$(TOP_FINAL_DIR)/6_final.odb)
+
+# Abstract, Liberty and SPEF of the top
+# write_abstract_lef obstructs every used layer over the whole layout, the supply straps
+# included, so handoff_lef.tcl cuts a lane along each strap out of the TopMetal2 obstruction.
+# write_timing_model ends the clock tree paths of clk at the clock pins of the partitions and
+# SRAMs, so the view's values are not the block's insertion delay (at slow the maximum lay
+# below the minimum). The clock tree paths of both clocks are removed at every corner, and
+# doc/integration.rst gives the register arrival to balance to.
+handoff-lrp_top-views: $(TOP_FINAL_DIR)/6_final.gds
+	mkdir -p $(HANDOFF)/lrp_top $(HANDOFF_WORK)/lrp_top/views
+	CELL=lrp_top LEVEL_DB=$(CURDIR)/$(TOP_FINAL_DIR)/6_final.odb VIEWS_DIR=$(HANDOFF_WORK)/lrp_top \
 	  $(OPENROAD) -exit -no_init -threads $(HANDOFF_THREADS) flow/scripts/views_lef.tcl \
 	  > $(HANDOFF_WORK)/lrp_top/lef.log 2>&1 || { tail -20 $(HANDOFF_WORK)/lrp_top/lef.log; exit 1; }
+	CELL=lrp_top LEVEL_DB=$(CURDIR)/$(TOP_FINAL_DIR)/6_final.odb LEF=$(HANDOFF_WORK)/lrp_top/lrp_top.lef \
+	  OUT_LEF=$(HANDOFF)/lrp_top/lrp_top.lef \
+	  $(OPENROAD) -exit -no_init -threads $(HANDOFF_THREADS) flow/scripts/handoff_lef.tcl \
+	  > $(HANDOFF_WORK)/lrp_top/lef_lanes.log 2>&1 || { tail -20 $(HANDOFF_WORK)/lrp_top/lef_lanes.log; exit 1; }
+	grep FLW-0723 $(HANDOFF_WORK)/lrp_top/lef_lanes.log
 	for corner in $(HANDOFF_CORNERS); do \
 	  case $$corner in \
 	    slow) libs="$(TOP_LIBS_slow)" ;; aged) libs="$(TOP_LIBS_aged)" ;; \
@@ -112,7 +129,8 @@ handoff-lrp_top: $(TOP_FINAL_DIR)/6_final.gds handoff-lrp_rx
 	    > $(HANDOFF_WORK)/lrp_top/$$corner.log 2>&1 || { tail -20 $(HANDOFF_WORK)/lrp_top/$$corner.log; exit 1; }; \
 	  mv $(HANDOFF_WORK)/lrp_top/lrp_top_$$corner.spef $(HANDOFF)/lrp_top/; \
 	done
-	$(call handoff_liberty,lrp_top,$(HANDOFF_WORK)/lrp_top)
-	$(call handoff_netlists,lrp_top,$(TOP_FINAL_DIR)/6_final.odb)
-	$(call handoff_sdcs,lrp_top)
-	$(call handoff_check,lrp_top,$(TOP_FINAL_DIR)/6_final.odb)
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(PYTHON) flow/scripts/remove_clock_tree_paths.py $(HANDOFF_WORK)/lrp_top/lrp_top_$$corner.lib \
+	    $(HANDOFF_WORK)/lrp_top/views/lrp_top_$$corner.lib || exit 1; \
+	done
+	$(call handoff_liberty,lrp_top,$(HANDOFF_WORK)/lrp_top/views)

@@ -95,6 +95,11 @@ READBACK_SRAMS_lrp_rx = $(REPORT_RX_SRAM)
 READBACK_SRAMS_lrp_top = $(REPORT_TOP_SRAMS)
 READBACK_BLOCKS_lrp_top = lrp_rx
 
+# The top's view carries no clock tree paths, and its straps are joined in line at the die
+# edges. The partition's supply pins are reached by vias from the top's TopMetal2 above them.
+READBACK_NO_TREE_PATHS = lrp_top
+READBACK_SUPPLY_LANES = lrp_top
+
 # Cells of the kit by corner, with each hand-off corner's full name
 READBACK_NAME_slow = slow_1p08V_125C
 READBACK_NAME_aged = aged_1p08V_125C
@@ -119,6 +124,7 @@ handoff-readback:
 	  mkdir -p $(READBACK_OUT)/$$level; \
 	  READBACK_STAGE=views READBACK_CELL=$$level READBACK_TECH_LEF=$(READBACK_TECH_LEF) \
 	    READBACK_CELL_LEFS="$(READBACK_CELL_LEFS)" READBACK_LEF=$(HANDOFF_DIR)/$$level/$$level.lef \
+	    READBACK_NO_TREE_PATHS="$(READBACK_NO_TREE_PATHS)" READBACK_SUPPLY_LANES="$(READBACK_SUPPLY_LANES)" \
 	    READBACK_LIBS="$(foreach corner,$(READBACK_CORNERS),$(HANDOFF_DIR)/$$level/$${level}_$(corner).lib)" \
 	    $(OPENROAD) -no_init -no_splash -exit -threads $(READBACK_THREADS) tests/handoff_readback.tcl \
 	    > $(READBACK_OUT)/$$level/views.log 2>&1 || status=1; \

@@ -48,6 +48,41 @@ proc library_names {} {
   return [lmap library [all_of [sta::liberty_library_iterator]] { $library name }]
 }
 
+# Clock tree path values of a Liberty file as a dict of pin, timing type and table
+proc tree_paths {lib} {
+  set source [open $lib]
+  set lines [split [read $source] \n]
+  close $source
+  set found {}
+  set pin ""
+  set kind ""
+  set table ""
+  foreach line $lines {
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+      set kind ""
+    } elseif {[regexp {^\s*timing\s*\(} $line]} {
+      set kind ""
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
+      set kind [expr {$type in {min_clock_tree_path max_clock_tree_path} ? $type : ""}]
+      if {$kind ne ""} {
+        dict set found $pin $kind {}
+      }
+    } elseif {$kind ne "" && [regexp {^\s*(cell_rise|cell_fall)\s*\(} $line -> table]} {
+    } elseif {$kind ne "" && $table ne "" && [regexp {^\s*values\s*\(\s*"([^"]*)"\s*\)} $line -> value]} {
+      dict set found $pin $kind $table $value
+      set table ""
+    }
+  }
+  return $found
+}
+
+# Rectangles that share area, a shared edge alone left out
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+
 # VIEWS
 # The kit's LEFs first, then the level's abstract, whose signal pins must be exactly the
 # ports of every Liberty view.
@@ -60,6 +95,7 @@ if {$stage eq "views"} {
     }
   }
   set lef $::env(READBACK_LEF)
+  set master NULL
   set pins {}
   set supply_names {}
   if {![file isfile $lef]} {
@@ -91,8 +127,58 @@ if {$stage eq "views"} {
     }
   }
 
+  # SUPPLY PIN LANES
+  # A supply pin shape counts as reachable when its lane, the shape stretched along its length
+  # to both die edges and widened by its layer's spacing on both sides, shares no area with an
+  # obstruction on that layer. An obstruction over the shape, abutting it or closer than the
+  # spacing fails, and so does one that cuts the lane between the shape and a die edge.
+  if {$master ne "NULL" && $cell in $::env(READBACK_SUPPLY_LANES)} {
+    set shapes 0
+    set blocked {}
+    foreach term [$master getMTerms] {
+      if {[$term getSigType] ni {POWER GROUND}} continue
+      foreach mpin [$term getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [$box getTechLayer]
+          if {$layer eq "NULL"} {
+            lappend blocked "[$term getName] shape without a layer"
+            continue
+          }
+          incr shapes
+          set space [$layer getSpacing]
+          if {[$box getDX] >= [$box getDY]} {
+            set lane [list 0 [expr {[$box yMin] - $space}] [$master getWidth] [expr {[$box yMax] + $space}]]
+            set place "y = [expr {([$box yMin] + [$box yMax]) / 2000.0}]"
+          } else {
+            set lane [list [expr {[$box xMin] - $space}] 0 [expr {[$box xMax] + $space}] [$master getHeight]]
+            set place "x = [expr {([$box xMin] + [$box xMax]) / 2000.0}]"
+          }
+          foreach obstruction [$master getObstructions] {
+            if {[$obstruction getTechLayer] ne $layer} continue
+            set rect [list [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
+            if {[overlaps $lane $rect]} {
+              lappend blocked "[$term getName] [$layer getName] at $place under\
+                ([join [lmap value $rect { expr {$value / 1000.0} }] {, }])"
+              break
+            }
+          }
+        }
+      }
+    }
+    if {!$shapes} {
+      fail "LEF [file tail $lef]" "no supply pin shape to check"
+    } elseif {[llength $blocked]} {
+      fail "LEF [file tail $lef]" "[llength $blocked] of $shapes supply pin shapes blocked by an obstruction on\
+        their layer, first: [lrange $blocked 0 1]"
+    } else {
+      loaded "LEF [file tail $lef]" "all $shapes supply pin shapes free of obstruction on their layer, from\
+        both die edges and by the layer spacing at their sides"
+    }
+  }
+
   foreach lib $::env(READBACK_LIBS) {
     set what "Liberty [file tail $lib]"
+    set found_before [llength $problems]
     set before [library_names]
     if {![file isfile $lib]} {
       fail $what "missing file $lib"
@@ -112,6 +198,37 @@ if {$stage eq "views"} {
       fail $what "library [lindex $added 0] has no cell $cell"
       continue
     }
+
+    # The top's clock tree paths would end at the partitions' and SRAMs' clock pins, so its
+    # view must carry none. Where a view carries them, the maximum must not lie below the minimum.
+    set paths [tree_paths $lib]
+    set tree_note "no clock tree paths"
+    if {[dict size $paths] && $cell in $::env(READBACK_NO_TREE_PATHS)} {
+      fail $what "clock tree paths on [dict keys $paths], which the view of $cell must not carry"
+    } elseif {[dict size $paths]} {
+      set notes {}
+      dict for {pin kinds} $paths {
+        foreach table {cell_rise cell_fall} {
+          set values {}
+          foreach kind {min_clock_tree_path max_clock_tree_path} {
+            if {![dict exists $kinds $kind $table] || ![string is double -strict [dict get $kinds $kind $table]]} {
+              fail $what "no single $table value for the $kind of $pin"
+              continue
+            }
+            lappend values [dict get $kinds $kind $table]
+          }
+          if {[llength $values] != 2} continue
+          lassign $values low high
+          if {$high < $low} {
+            fail $what "$pin $table max_clock_tree_path $high ns below its min_clock_tree_path $low ns"
+          } else {
+            lappend notes "$pin $table $low to $high"
+          }
+        }
+      }
+      set tree_note "clock tree paths [join $notes {, }] ns"
+    }
+
     set bits [port_bits $liberty_cell]
     set only_lib [lmap bit $bits { if {$bit in $pins} continue; set bit }]
     set only_lef [lmap pin $pins { if {$pin in $bits} continue; set pin }]
@@ -125,8 +242,8 @@ if {$stage eq "views"} {
         [llength $only_lef] LEF pins not in the view ([lrange $only_lef 0 4])"
       continue
     }
-    if {[llength $supplies_as_signals]} continue
-    loaded $what "library [lindex $added 0], cell $cell with [llength $bits] signal ports matching the LEF"
+    if {[llength $problems] > $found_before} continue
+    loaded $what "library [lindex $added 0], cell $cell with [llength $bits] signal ports matching the LEF, $tree_note"
   }
   finish views
 }
