@@ -17,8 +17,8 @@ REPORT_RX_VIEWS ?= build/lrp_rx/views
 REPORT_TOP_SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 REPORT_RX_SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 
-RX_REPORT_DB ?= build/lrp_rx/results/ihp-sg13g2/lrp_rx/eco/6_final.odb
-TOP_REPORT_DB ?= build/lrp_top/results/ihp-sg13g2/lrp_top/eco/6_final.odb
+RX_REPORT_DB ?= build/lrp_rx/results/ihp-sg13g2/lrp_rx/trunk/6_final.odb
+TOP_REPORT_DB ?= build/lrp_top/results/ihp-sg13g2/lrp_top/trunk/6_final.odb
 
 # Parasitics by corner
 $(foreach corner,$(REPORT_CORNERS),\

@@ -1,3 +1,9 @@
+# PREREQUISITES
+# Tools, kit and Python modules of every later step are checked before the first stage.
+.PHONY: prerequisites
+prerequisites:
+	PYTHON=$(PYTHON) tests/prerequisites.sh
+
 # POST-ROUTE ECO
 # Repairs a routed level at sign-off's parasitics and writes it as the ORFS variant eco, for
 # lrp_rx and lrp_top alike. The stage fails on any open net or router violation it leaves.
@@ -20,22 +26,64 @@ eco-%: build/%/grade/grade.tcl
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
+# CLOCK TRUNKS
+# Reroutes the repaired level's trunks alone on the trunk layers, then the nets near their
+# pins with the trunks held, then any net over the antenna rule, first below the trunk
+# layers and then above, and writes the variant trunk. Wiring, vias and the partition's
+# clock port change, no cell. Each step is a session of its own, because the detailed router
+# keeps its layer range and pin access for the whole session.
+TRUNK_RESULTS = $(CURDIR)/build/$*/results/ihp-sg13g2/$*/trunk
+TRUNK_REPORTS = $(CURDIR)/build/$*/reports/ihp-sg13g2/$*/trunk
+TRUNK_ORFS = $(ORFS) FLOW_VARIANT=trunk run RUN_SCRIPT=$(CURDIR)/flow/scripts/trunk_eco.tcl \
+  TRUNK_PIN_REACH=3 TRUNK_ROUTE_ITERATIONS=30 TRUNK_ANTENNA_MARGIN=20 TRUNK_DIODE=sg13g2_antennanp
+.PHONY: trunk-%
+trunk-%: NUM_CORES = 8
+trunk-lrp_rx: TRUNK_PORTS = clk
+trunk-lrp_top: TRUNK_PORTS =
+trunk-lrp_rx: TRUNK_ANTENNA_PLAN = 1:Metal2-Metal3 2:Metal4-Metal5 3:diodes
+trunk-lrp_top: TRUNK_ANTENNA_PLAN = 1:Metal2-Metal3 2:Metal4-TopMetal1 3:diodes
+trunk-%: build/%/grade/grade.tcl
+	rm -rf $(TRUNK_RESULTS) $(TRUNK_REPORTS)
+	mkdir -p $(TRUNK_RESULTS) $(TRUNK_REPORTS)
+	$(TRUNK_ORFS) RUN_LOG_NAME_STEM=6_0_trunk TRUNK_PHASE=trunks TRUNK_PORTS="$(TRUNK_PORTS)" \
+	  TRUNK_SOURCE=$(ECO_RESULTS)/6_final.odb TRUNK_RESULT=$(TRUNK_RESULTS)/6_0_trunk.odb
+	$(TRUNK_ORFS) RUN_LOG_NAME_STEM=6_0_trunk_near TRUNK_PHASE=near \
+	  TRUNK_SOURCE=$(TRUNK_RESULTS)/6_0_trunk.odb TRUNK_RESULT=$(TRUNK_RESULTS)/6_0_trunk_near.odb
+	source=$(TRUNK_RESULTS)/6_0_trunk_near.odb; \
+	for step in $(TRUNK_ANTENNA_PLAN); do \
+	  round=$${step%%:*}; \
+	  $(TRUNK_ORFS) RUN_LOG_NAME_STEM=6_0_trunk_antenna$$round TRUNK_PHASE=antenna \
+	    TRUNK_ANTENNA_ROUND=$$round TRUNK_ANTENNA_LAYERS=$${step#*:} TRUNK_SOURCE=$$source \
+	    TRUNK_RESULT=$(TRUNK_RESULTS)/6_0_trunk_antenna$$round.odb || exit 1; \
+	  source=$(TRUNK_RESULTS)/6_0_trunk_antenna$$round.odb; \
+	done; \
+	$(TRUNK_ORFS) RUN_LOG_NAME_STEM=6_0_trunk_finish TRUNK_PHASE=finish TRUNK_SOURCE=$$source
+	cp $(TRUNK_RESULTS)/6_1_fill.sdc $(TRUNK_RESULTS)/6_final.sdc
+	cp $(RESULTS)/1_2_yosys.v $(TRUNK_RESULTS)/
+	$(ORFS) FLOW_VARIANT=trunk do-6_report do-gds
+
 # LAYOUT
 # A level without a GDS is built from synthesis to GDS, then repaired by the ECO stage at
-# sign-off's parasitics. The top follows the repaired partition.
+# sign-off's parasitics, and its clock trunks are rerouted on the trunk layers. The top follows
+# the finished partition.
 RX_BASE_DIR := build/lrp_rx/results/ihp-sg13g2/lrp_rx/base
 TOP_BASE_DIR := build/lrp_top/results/ihp-sg13g2/lrp_top/base
-RX_FINAL_DIR := build/lrp_rx/results/ihp-sg13g2/lrp_rx/eco
-TOP_FINAL_DIR := build/lrp_top/results/ihp-sg13g2/lrp_top/eco
+RX_ECO_DIR := build/lrp_rx/results/ihp-sg13g2/lrp_rx/eco
+TOP_ECO_DIR := build/lrp_top/results/ihp-sg13g2/lrp_top/eco
+RX_FINAL_DIR := build/lrp_rx/results/ihp-sg13g2/lrp_rx/trunk
+TOP_FINAL_DIR := build/lrp_top/results/ihp-sg13g2/lrp_top/trunk
 
-$(RX_BASE_DIR)/6_final.gds:
+$(RX_BASE_DIR)/6_final.gds: | prerequisites
 	$(MAKE) place-lrp_rx
 	$(MAKE) cts-lrp_rx
 	$(MAKE) route-lrp_rx
 	$(MAKE) final-lrp_rx
 
-$(RX_FINAL_DIR)/6_final.gds: $(RX_BASE_DIR)/6_final.gds
+$(RX_ECO_DIR)/6_final.gds: $(RX_BASE_DIR)/6_final.gds
 	$(MAKE) eco-lrp_rx
+
+$(RX_FINAL_DIR)/6_final.gds: $(RX_ECO_DIR)/6_final.gds
+	$(MAKE) trunk-lrp_rx
 
 $(TOP_BASE_DIR)/6_final.gds: $(RX_FINAL_DIR)/6_final.gds
 	$(MAKE) abstract-lrp_rx
@@ -44,8 +92,11 @@ $(TOP_BASE_DIR)/6_final.gds: $(RX_FINAL_DIR)/6_final.gds
 	$(MAKE) route-lrp_top
 	$(MAKE) final-lrp_top
 
-$(TOP_FINAL_DIR)/6_final.gds: $(TOP_BASE_DIR)/6_final.gds
+$(TOP_ECO_DIR)/6_final.gds: $(TOP_BASE_DIR)/6_final.gds
 	$(MAKE) eco-lrp_top
+
+$(TOP_FINAL_DIR)/6_final.gds: $(TOP_ECO_DIR)/6_final.gds
+	$(MAKE) trunk-lrp_top
 
 .PHONY: layout signoff
 layout: $(RX_FINAL_DIR)/6_final.gds $(TOP_FINAL_DIR)/6_final.gds
@@ -55,10 +106,10 @@ layout: $(RX_FINAL_DIR)/6_final.gds $(TOP_FINAL_DIR)/6_final.gds
 # target fails at the end if any step failed. Under make -j2 the partition's sign-off runs
 # beside the top's flow, and the top's levels check reads its verdict afterwards.
 .PHONY: signoff-lrp_rx
-signoff-lrp_rx: $(RX_FINAL_DIR)/6_final.gds grade
+signoff-lrp_rx: prerequisites $(RX_FINAL_DIR)/6_final.gds grade
 	tests/signoff.sh partition
 
-signoff: signoff-lrp_rx $(TOP_FINAL_DIR)/6_final.gds grade
+signoff: prerequisites signoff-lrp_rx $(TOP_FINAL_DIR)/6_final.gds grade
 	$(MAKE) abstract-lrp_rx
 	tests/signoff.sh top
 

@@ -2,7 +2,7 @@ include = "signoff/lrp_rx.limits.toml"
 design = "designs/lrp_rx.json"
 
 [vars]
-results = "build/lrp_rx/results/ihp-sg13g2/lrp_rx/eco"
+results = "build/lrp_rx/results/ihp-sg13g2/lrp_rx/trunk"
 
 [files]
 synth = "$results/1_2_yosys.v"

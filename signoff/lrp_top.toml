@@ -3,8 +3,8 @@ design = "designs/lrp_top.json"
 patience = 3
 
 [vars]
-results = "build/lrp_top/results/ihp-sg13g2/lrp_top/eco"
-partition = "build/lrp_rx/results/ihp-sg13g2/lrp_rx/eco"
+results = "build/lrp_top/results/ihp-sg13g2/lrp_top/trunk"
+partition = "build/lrp_rx/results/ihp-sg13g2/lrp_rx/trunk"
 views = "build/lrp_rx/views"
 
 [files]

@@ -49,8 +49,8 @@ if [ "$part" = top ] && [ ! -f "$out/signoff_lrp_rx.status" ]; then
 fi
 
 # SCAN AND RESET
-rx_final=$PWD/build/lrp_rx/results/ihp-sg13g2/lrp_rx/eco/6_final.odb
-top_final=$PWD/build/lrp_top/results/ihp-sg13g2/lrp_top/eco/6_final.odb
+rx_final=$PWD/build/lrp_rx/results/ihp-sg13g2/lrp_rx/trunk/6_final.odb
+top_final=$PWD/build/lrp_top/results/ihp-sg13g2/lrp_top/trunk/6_final.odb
 step scan_shift_lrp_rx make scan-shift-lrp_rx STAGE_DB=6_final.odb SHIFT_DB=$rx_final
 step scan_shift_lrp_top make scan-shift-lrp_top STAGE_DB=6_final.odb SHIFT_DB=$top_final \
   SHIFT_BLOCKS="--block lrp_rx=$rx_final"
@@ -65,6 +65,8 @@ step hier_check_tests make test-hier-checks
 # LAYOUT
 step trunk_report_lrp_rx make trunk-report-lrp_rx
 step trunk_report_lrp_top make trunk-report-lrp_top
+step metal_only_lrp_rx make metal-only-lrp_rx
+step metal_only_lrp_top make metal-only-lrp_top
 step tm2_spacing make tm2-spacing
 step ir_sum make ir-sum
 

@@ -36,7 +36,7 @@ export REMOVE_ABC_BUFFERS = 1
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) \
                          $(RX_VIEWS)/lrp_rx.lef
 # Until the partition is routed, its LEF abstract stands in for it in the top's GDS.
-RX_FINAL_GDS := $(PROJECT_DIR)/build/lrp_rx/results/$(PLATFORM)/lrp_rx/eco/6_final.gds
+RX_FINAL_GDS := $(PROJECT_DIR)/build/lrp_rx/results/$(PLATFORM)/lrp_rx/trunk/6_final.gds
 RX_GDS ?= $(if $(wildcard $(RX_FINAL_GDS)),$(RX_FINAL_GDS),$(WORK_HOME)/rx_abstract/lrp_rx.gds)
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds) \
                         $(RX_GDS)

@@ -30,7 +30,7 @@ $(sort $(TOP_GRADE)/grade.tcl $(patsubst $(CURDIR)/%,%,$(TOP_GRADE)/grade.tcl)):
 # is written in an OpenROAD session of its own, because with several corners loaded every
 # view gets the slow clock-to-output, which hides hold misses at the top.
 RX_WORK := $(TOP_PROJECT_DIR)/build/lrp_rx
-RX_DB ?= $(RX_WORK)/results/ihp-sg13g2/lrp_rx/eco/6_final.odb
+RX_DB ?= $(RX_WORK)/results/ihp-sg13g2/lrp_rx/trunk/6_final.odb
 RX_SDC ?= $(TOP_PROJECT_DIR)/constraints/lrp_rx.sdc
 RX_VIEWS ?= $(RX_WORK)/views
 RX_CORNERS := slow aged typ fast
