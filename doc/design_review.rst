@@ -6,8 +6,9 @@ The plan was reviewed against the requirements before design work started,
 by reviewers who had no part in it. They worked concrete cases through it
 and reported only faults they could show. R1 to R13 are their findings. S1
 to S5 come from a second review, which read the plan and the requirements.
-The last row is not a review finding. It records a change that we made to
-the S3 and S4 fixes while building the ring reset.
+The row after them is not a review finding. It records a change that we made to
+the S3 and S4 fixes while building the ring reset. H1 to H7 are faults found in
+release 1.0 after its hand-off, each fixed in release 1.1.
 
 The specification carries every fix. The tests named below are runs of the
 testbench, run by the sign-off bench check of ``lrp_top``
@@ -182,3 +183,65 @@ testbench, run by the sign-off bench check of ``lrp_top``
        with a flop that has no reset, so a packet may start at the next edge
        and a packet cut by the reset is still ignored.
      - ``reset_ring``, ``ring``
+   * - H1
+     - The clock-trunk report failed release 1.0 on 882 partition and 137 top
+       segments of trunk nets on Metal2 and Metal3 more than 3 um from a pin.
+       Three attempts on the global router's guides moved 36 of them.
+     - serious
+     - The misses were sorted by cause. Most were drops from a Metal4 trunk to
+       a buffer pin over a free trunk track, below what guides can steer. A
+       metal-only stage routes the trunks alone with the router's layer range
+       on Metal4 and Metal5, so every pin is reached by a via stack.
+     - ``tests/trunk_causes.py`` (runs/trunk_causes.rst), ``make
+       trunk-report-LEVEL`` in the release run
+   * - H2
+     - The partition's ``clk`` pin lay on Metal2 under the block's
+       obstruction, so the top's four partition clock nets kept 10 to 13 um of
+       Metal2 and no via stack could land on the pin.
+     - serious
+     - The trunk stage moves the pin to Metal4 at the same place, and the top
+       reaches it on its own trunk layer. The last micron over the pin, which
+       the router draws at the default width, gets the rule's width.
+     - ``make trunk-report-lrp_top``, sign-off DRC of ``lrp_top`` in the
+       release run
+   * - H3
+     - Rerouting trunks could move or replace cells, which would void the
+       repaired timing and the hand-off netlists.
+     - serious
+     - The trunk stage changes wiring, vias and one pin shape. A check compares
+       every instance, pin, net, port, row and macro with the repaired
+       database and fails on any change other than fillers. Antenna misses of
+       rerouted nets are routed again below the trunk layers, without diodes.
+     - ``make metal-only-LEVEL`` in ``make signoff``, ``tests/test_metal_only.py``
+   * - H4
+     - The top's hand-off Liberty gave ``clk`` a ``max_clock_tree_path`` below
+       its ``min_clock_tree_path``, and neither was the insertion delay to the
+       block's registers.
+     - moderate
+     - The top's views carry no clock tree paths. The integration notes give
+       the register arrival to balance to.
+     - ``make handoff-readback``, ``tests/test_handoff_readback.sh``
+   * - H5
+     - The grade check compared delays and transitions only, so a view with a
+       halved setup table, a raised ``max_capacitance`` or a lowered pin
+       capacitance passed.
+     - serious
+     - Every constraint, capacitance, limit and power value of the aged views
+       is compared with the kit's, and any value that loosens it fails.
+     - ``flow/grade/test_derive_grade.py``
+   * - H6
+     - The top's abstract obstructed TopMetal2 over the west ends of the supply
+       straps, so a chip router could reach them only at their east ends.
+     - moderate
+     - The abstract leaves a lane free of obstruction along every supply
+       strap, from die edge to die edge.
+     - ``make handoff-readback``, ``tests/test_handoff_readback.sh``
+   * - H7
+     - ``make signoff`` on a machine without pytest failed its
+       ``hier_check_tests`` step two hours in.
+     - minor
+     - The sign-off target checks its tools, the kit and its Python modules
+       before the first stage, installs pytest and numpy as CI does, and stops
+       at once with a plain message when it can't.
+     - ``tests/prerequisites.sh`` (``make prerequisites``)
+

@@ -33,3 +33,50 @@ run. Routing at 4 threads took 996 s at the top and 2,505 s in the partition per
 
 The final run (runs/final_run.rst) reads 882 segments on 458 partition nets and 137 on 89 top
 nets, with the same causes.
+
+Release 1.1: trunks routed alone, metal only
+--------------------------------------------
+
+The misses were sorted by cause first (runs/trunk_causes.rst). Most were drops from a Metal4
+trunk to a buffer pin over a free trunk track, which no guide can forbid, so release 1.1
+stops steering the router and changes what it routes. The trunk stage
+(``flow/scripts/trunk_eco.tcl``, ``make trunk-LEVEL``) starts from the repaired databases and
+changes wiring, vias and one pin shape. Each step below was tried on copies of the release
+1.0 eco databases of both levels, and judged by the trunk report, the router's markers, the
+antenna check and the open-net trace before it went into the stage. Times are at 8 threads
+in the partition and 4 to 6 at the top.
+
+4. Trunks alone on Metal4 and Metal5. Every other routed net was held as special wires, the
+   trunks' wires were destroyed, and the router ran with its layer range set to Metal4 and
+   Metal5 (``set_routing_layers -signal Metal4-Metal5``; ``-bottom_routing_layer`` is refused
+   by this OpenROAD), so it reached every pin by a via stack. The trunk report passed on
+   the result at the top at once: no trunk wire at all below Metal4. The via stacks shorted
+   with held Metal2 and Metal3 wires over the pins, though: 108 markers were left at the top
+   and 3,021 in the partition after three iterations. Setting aside every net with a wire
+   within 3 um of a trunk pin (9,576 of 22,379 partition nets, 5,683 of 22,156 at the top)
+   left the partition clean in 173 s, and the top with 20 shorts, all at the four
+   partitions' ``clk`` pins.
+5. The partition's ``clk`` pin on Metal4. The 20 shorts were the via stacks onto the Metal2
+   pin, which lies under the block's obstruction on every layer. The stage now moves the
+   port to Metal4 at the same place, 0.4 um wide. A top database with that pin added to the
+   partition's master routed its trunks clean in 61 s. The router then reaches each
+   partition pin over its last 2.1 um at the default width, which the report counts as
+   single width. That stub lies over the pin and is now given the rule's width.
+6. The nets set aside, routed after the trunks. With every other net still held, 342 to 416
+   markers stayed after 15 iterations (24 minutes in the partition), so it was stopped.
+   With the trunks held and every other net a signal net again, given new guides so that the
+   router may move it, the router ended clean in 508 s (partition) and 407 s (top). It
+   leaves held nets without their own wires when it writes back, so the trunks' wires are
+   copied before and put back after.
+7. Antennas. Rerouted signal nets broke the antenna rule on 31 partition pins and 4 top
+   pins (cumulative ratios of 200 to 370 against 200, mostly on Metal4). Layer jumps from
+   the global router (``repair_antennas -jumper_only``) went in for 8 and 47 nets and
+   changed nothing on the rest. Routing the nets again in the same session changed nothing
+   either, since the router keeps its own copy of the routing, and a fresh session with
+   the other nets still rippable stopped on DRT-0206 with thousands of markers. A fresh
+   session with every other net's guides removed, so that the router cannot touch it,
+   routed the 4 top nets again on guides below the trunk layers with no marker and fixed 2
+   of them. The other two are long: ``scan_in[3]`` runs 1 mm from its port to its buffer,
+   which gathers over 200 times its gate area on any one layer, and release 1.0 had its
+   long run on TopMetal1. The stage therefore routes the nets still over the rule in rounds
+   of their own: below the trunks first, then on Metal4 and above, then below again.
