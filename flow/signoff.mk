@@ -28,8 +28,8 @@ eco-%: build/%/grade/grade.tcl
 
 # CLOCK TRUNKS
 # Reroutes the repaired level's trunks alone on the trunk layers, then the nets near their
-# pins with the trunks held, then any net over the antenna rule, first below the trunk
-# layers and then above, and writes the variant trunk. Wiring, vias and the partition's
+# pins with the trunks held, then any net over the slew limit alone, then any net over the
+# antenna rule, first below the trunk layers and then above, and writes the variant trunk. Wiring, vias and the partition's
 # clock port change, no cell. Each step is a session of its own, because the detailed router
 # keeps its layer range and pin access for the whole session.
 TRUNK_RESULTS = $(CURDIR)/build/$*/results/ihp-sg13g2/$*/trunk
@@ -49,7 +49,9 @@ trunk-%: build/%/grade/grade.tcl
 	  TRUNK_SOURCE=$(ECO_RESULTS)/6_final.odb TRUNK_RESULT=$(TRUNK_RESULTS)/6_0_trunk.odb
 	$(TRUNK_ORFS) RUN_LOG_NAME_STEM=6_0_trunk_near TRUNK_PHASE=near \
 	  TRUNK_SOURCE=$(TRUNK_RESULTS)/6_0_trunk.odb TRUNK_RESULT=$(TRUNK_RESULTS)/6_0_trunk_near.odb
-	source=$(TRUNK_RESULTS)/6_0_trunk_near.odb; \
+	$(TRUNK_ORFS) RUN_LOG_NAME_STEM=6_0_trunk_slew TRUNK_PHASE=slew \
+	  TRUNK_SOURCE=$(TRUNK_RESULTS)/6_0_trunk_near.odb TRUNK_RESULT=$(TRUNK_RESULTS)/6_0_trunk_slew.odb
+	source=$(TRUNK_RESULTS)/6_0_trunk_slew.odb; \
 	for step in $(TRUNK_ANTENNA_PLAN); do \
 	  round=$${step%%:*}; \
 	  $(TRUNK_ORFS) RUN_LOG_NAME_STEM=6_0_trunk_antenna$$round TRUNK_PHASE=antenna \

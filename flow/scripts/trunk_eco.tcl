@@ -261,6 +261,82 @@ if {$phase eq "near"} {
   write_db $::env(TRUNK_RESULT)
 }
 
+if {$phase eq "slew"} {
+  # SLEW
+  # A net that the rerouting took on a long detour can break the slew limit. Each one is
+  # routed again alone on the full range, every other net kept as it is, so that the global
+  # router gives it the short way past the held trunks.
+  timed extract_slew {
+    read_kit_parasitics $::env(TRUNK_SOURCE) trunk_slew
+  }
+  set ::clock_tree_built 1
+  source $::env(LEVEL_SDC)
+  set names {}
+  foreach corner $::env(CORNERS) {
+    set report [file join $::env(REPORTS_DIR) trunk_slew_$corner.rpt]
+    report_check_types -scenes $corner -max_slew -violators > $report
+    set stream [open $report]
+    foreach line [split [read $stream] \n] {
+      if {[string match *VIOLATED* $line]} {
+        set pin [get_pins -quiet [lindex $line 0]]
+        if {$pin eq ""} {
+          continue
+        }
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getNonDefaultRule] eq "NULL"
+            && [lsearch -exact $names [$net getName]] < 0} {
+          lappend names [$net getName]
+        }
+      }
+    }
+    close $stream
+  }
+  set markers 0
+  if {[llength $names] > 0} {
+    utl::info FLW 845 "[llength $names] nets over the slew limit routed again: [lrange $names 0 19]"
+    set copies {}
+    foreach net $trunks {
+      set copy [odb::dbWire_create $block]
+      $copy append [$net getWire]
+      lappend copies $net $copy
+    }
+    set rerouted {}
+    foreach name $names {
+      set net [$block findNet $name]
+      odb::dbWire_destroy [$net getWire]
+      dict set rerouted $net 1
+      grt::add_net_to_route $net
+    }
+    timed route_slew {
+      set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(TRUNK_LAYERS)
+      global_route -allow_congestion
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && ![dict exists $rerouted $net]} {
+          $net clearGuides
+        }
+      }
+      set report [file join $::env(REPORTS_DIR) trunk_antenna_slew_drc.rpt]
+      set args [list -output_drc $report -verbose 1 -droute_end_iter $::env(TRUNK_ROUTE_ITERATIONS)]
+      append_env_var args OR_SEED -or_seed 1
+      append_env_var args OR_K -or_k 1
+      detailed_route {*}$args
+      set markers [route_markers $report]
+    }
+    foreach {net copy} $copies {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      [odb::dbWire_create $net] append $copy
+      odb::dbWire_destroy $copy
+    }
+  }
+  set status [open [file join $::env(REPORTS_DIR) trunk_antenna_slew_markers.txt] w]
+  puts $status $markers
+  close $status
+  write_db $::env(TRUNK_RESULT)
+}
+
 if {$phase eq "antenna"} {
   # ANTENNAS
   # A net that the new wiring takes over the antenna rule is routed again in a session of
