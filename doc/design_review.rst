@@ -201,9 +201,12 @@ testbench, run by the sign-off bench check of ``lrp_top``
      - serious
      - The trunk stage moves the pin to Metal4 at the same place, and the top
        reaches it on its own trunk layer. The last micron over the pin, which
-       the router draws at the default width, gets the rule's width.
-     - ``make trunk-report-lrp_top``, sign-off DRC of ``lrp_top`` in the
-       release run
+       the router draws at the default width, gets the rule's width. Open: the
+       widening is centred on the router's stub, up to 0.1 um off the pin's
+       centre, and sign-off's routing check finds five shorts with the
+       partition's obstruction there.
+     - ``make trunk-report-lrp_top`` (passes), ``routing`` of ``signoff run
+       signoff/lrp_top.toml`` in the release 1.1 run (fails)
    * - H3
      - Rerouting trunks could move or replace cells, which would void the
        repaired timing and the hand-off netlists.
@@ -211,7 +214,9 @@ testbench, run by the sign-off bench check of ``lrp_top``
      - The trunk stage changes wiring, vias and one pin shape. A check compares
        every instance, pin, net, port, row and macro with the repaired
        database and fails on any change other than fillers. Antenna misses of
-       rerouted nets are routed again below the trunk layers, without diodes.
+       rerouted nets are routed again below the trunk layers, then above them.
+       A gate still over the rule after that gets a diode, which the check
+       reports as the stage's one departure from metal only.
      - ``make metal-only-LEVEL`` in ``make signoff``, ``tests/test_metal_only.py``
    * - H4
      - The top's hand-off Liberty gave ``clk`` a ``max_clock_tree_path`` below

@@ -78,5 +78,52 @@ in the partition and 4 to 6 at the top.
    routed the 4 top nets again on guides below the trunk layers with no marker and fixed 2
    of them. The other two are long: ``scan_in[3]`` runs 1 mm from its port to its buffer,
    which gathers over 200 times its gate area on any one layer, and release 1.0 had its
-   long run on TopMetal1. The stage therefore routes the nets still over the rule in rounds
-   of their own: below the trunks first, then on Metal4 and above, then below again.
+   long run on Metal3 with a hop to Metal5 by its buffer. The stage therefore routes the nets
+   still over the rule in sessions of their own, every other net's guides removed: below
+   the trunks first (31 partition nets left 6, 4 top nets left 2), then on Metal4 and above
+   (1 left at each level). Layer jumps on the full range then fixed ``scan_in[3]`` but left
+   it open at one pin, and the partition's ``net11814`` (two clock gate enables at ratios of
+   214 and 232) kept its ratio. Only a diode fixed the last net at each level, so the stage
+   adds one beside each gate still over the rule, says which, and the metal-only check
+   fails on it.
+8. Slew. The rerouting took nine partition nets on detours of up to three times their
+   length (``u_first_path.half_pick[24]`` from 125 to 403 um), and 15 pins broke the 0.8 ns
+   limit (1.39 ns worst at aged). The near nets had been routed globally all at once beside
+   the held trunks. Each net over the limit is now routed again alone on the full range in
+   a session of its own, which gave 151 um, and no pin was over the limit after it.
+
+On the release 1.0 databases, the stage ended with no router marker, no open net, no antenna
+violation and no slew miss at either level, with one diode at each level. The trunk report
+passed at both levels (the top from a copy whose partition master had the Metal4 pin). The
+fresh extraction read, before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, corner
+     - Setup before
+     - Setup after
+     - Hold before
+     - Hold after
+   * - lrp_rx, aged
+     - +0.346 ns
+     - +0.304 ns
+     - +0.218 ns
+     - +0.224 ns
+   * - lrp_rx, fast
+     - +1.988 ns
+     - +1.987 ns
+     - +0.054 ns
+     - +0.052 ns
+   * - lrp_top, aged
+     - +0.053 ns
+     - +0.090 ns
+     - +0.295 ns
+     - +0.324 ns
+   * - lrp_top, fast
+     - +2.177 ns
+     - +2.161 ns
+     - +0.069 ns
+     - +0.039 ns
+
+The figures of the release run are in runs/release_1_1.rst.

@@ -1,0 +1,158 @@
+Release 1.1 run
+===============
+
+Release 1.1 adds the trunk stage to the chain of both levels. The run is one ``make -j2
+signoff`` from a fresh clone of commit 224a600 with ``build/`` linked to an empty folder,
+started at 21:50. Both levels' sign-off had ended by 00:52. Up to the ECO stage it reproduced release 1.0 exactly
+(partition aged setup +0.346 ns and hold +0.054 ns at fast after the ECO, as in 1.0).
+
+Trunk stage
+-----------
+
+The stage (``make trunk-LEVEL``, ``flow/scripts/trunk_eco.tcl``) starts from the ECO's
+database and runs one OpenROAD session a step. runs/trunk_layers.rst gives the reasons for
+each step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - lrp_rx
+     - lrp_top
+   * - Trunks alone on Metal4 and Metal5
+     - 897 trunk nets, 9,576 of 22,379 nets set aside, clean in 158 s; ``clk`` moved
+       from Metal2 to Metal4
+     - 302 trunk nets, 5,676 of 22,117 nets set aside, clean in 24 s
+   * - Nets set aside, trunks held
+     - clean in 554 s, 10 layer jumps on 8 nets
+     - clean in 232 s, 61 layer jumps on 51 nets
+   * - Slew round
+     - 9 nets routed again (135 s)
+     - 2 nets routed again (84 s)
+   * - Antenna rounds: below the trunks, above them, diodes
+     - 30, 7 and 1 nets
+     - 7, 1 and 1 nets
+   * - Diodes added
+     - ``trunk_antenna_diode_0`` at
+       ``u_profile.g_position[1].g_bank[1].u_clock_gate.u_cell_clone12/GATE``
+     - ``trunk_antenna_diode_0`` at ``wire12489/A`` (the buffer of ``scan_in[3]``)
+   * - Stubs widened to the rule
+     - none
+     - the four partition clock nets at the partitions' ``clk`` pins
+   * - End
+     - no router marker, no open net, no antenna violation
+     - no router marker, no open net, no antenna violation
+
+The stage's own extraction, before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, corner
+     - Setup before
+     - Setup after
+     - Hold before
+     - Hold after
+   * - lrp_rx, slow
+     - +0.751 ns
+     - +0.714 ns
+     - +0.220 ns
+     - +0.225 ns
+   * - lrp_rx, aged
+     - +0.346 ns
+     - +0.304 ns
+     - +0.218 ns
+     - +0.224 ns
+   * - lrp_rx, fast
+     - +1.988 ns
+     - +1.987 ns
+     - +0.054 ns
+     - +0.052 ns
+   * - lrp_top, slow
+     - +0.445 ns
+     - +0.436 ns
+     - +0.224 ns
+     - +0.238 ns
+   * - lrp_top, aged
+     - +0.072 ns
+     - -0.093 ns
+     - +0.335 ns
+     - +0.348 ns
+   * - lrp_top, fast
+     - +2.147 ns
+     - +2.142 ns
+     - +0.075 ns
+     - +0.079 ns
+
+The top's aged miss is ``u_timestamp.decided_bin[1]`` to ``u_timestamp.rng_timestamp[33]``,
+the same path that had +0.07 ns before. Its clock arrivals changed by at most 10 ps. The
+loss is in the data path: ``_02298_`` (the output of ``_18532_``) moved from 59 um of Metal2
+to 82 um of Metal4 at the same length, and its load rose from 0.02 to 0.03 pF, and
+``_02407_`` kept its route but its slew rose from 0.33 to 0.39 ns, so the extra load comes
+from new neighbours. A trial round that routed the 30 data nets of every failing path again
+alone (on a copy of this run's databases) gave -0.095 ns, no better, so it did not go into
+the flow.
+
+Trunk report and metal-only check
+---------------------------------
+
+::
+
+   lrp_rx: Metal4 wire 0.400 um 43,469 um, Metal5 wire 0.400 um 40,596 um, no Metal1 to
+           Metal3 wire on any of 897 trunk nets
+           missed wire segments 0 on 0 trunk nets       TRUNK REPORT PASS
+   lrp_top: Metal4 wire 0.400 um 23,779 um, Metal5 wire 0.400 um 34,361 um, no Metal1 to
+            Metal3 wire on any of 302 trunk nets
+           missed wire segments 0 on 0 trunk nets       TRUNK REPORT PASS
+
+The metal-only check compares every instance, pin, net, port, row and macro of the trunk
+variant with the ECO's. It fails at both levels on exactly one added instance each, the
+diode above, and finds no other difference:
+
+::
+
+   lrp_rx  differences: instance 1, pin 0, net 0, port 0, floorplan 0, block master 0
+           ports with changed pin shapes 1 of 157 (clk)
+           nets with a changed wire 15875 of 23276 routed
+           MISS instance trunk_antenna_diode_0 (standard sg13g2_antennanp) added
+   lrp_top differences: instance 1, pin 0, net 0, port 0, floorplan 0, block master 0
+           nets with a changed wire 12397 of 22419 routed
+           MISS instance trunk_antenna_diode_0 (standard sg13g2_antennanp) added
+
+Sign-off
+--------
+
+``signoff run`` in ``tests/signoff.sh`` recorded both levels into runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at aged
+     - Hold
+   * - lrp_rx
+     - SIGNOFF PASS, 28 checks passing (runs/release_1_1_rx_signoff.txt); ``--release``
+       SIGNOFF PASS, 29 checks passing (runs/release_1_1_release_rx_signoff.txt)
+     - +0.425 ns
+     - +0.052 ns
+   * - lrp_top
+     - SIGNOFF FAIL, 27 checks passing, ``slack`` and ``routing`` failing
+       (runs/release_1_1_top_signoff.txt)
+     - -0.093 ns
+     - +0.079 ns
+
+The top's two failures::
+
+   fail setup/func/aged_1p08V_125C: -0.092656 ns (at least 0), u_timestamp.decided_bin[1]$_DFFE_PN0P_/Q
+        to u_timestamp.rng_timestamp[33]$_DFFE_PN0P_/D; 2 of 5586 endpoints miss, by 0.1025 ns in all
+   fail rules/Short/Metal4: 5 in build/signoff/lrp_top/routing/violations.txt: inst:u_rx0 and
+        u_rx0_clk_net12489 at 837.312 998.130 um, inst:u_rx0 and u_rx0_clk_net12489 at 837.352
+        998.130 um, inst:u_rx1 and u_rx1_clk_net12490 at 1821.847 998.130 um and 2 more
+
+The shorts are the stubs that the stage widened. ``u_rx0/clk`` spans x = 837.40 to 837.80 um at
+the top, and the router's stub runs at x = 837.50, so the stub widened to 0.4 um about its own
+centre reaches 0.1 um past the pin's west edge into the partition's obstruction. The kit's DRC
+passed (``drc`` 3 of 3, the partitions as black boxes), as did ``levels`` and the outline goals.
+The widening must follow the pin's own edges, and the aged setup loss needs a fix at its cause.
+Neither was done in this session.

@@ -9,22 +9,57 @@ and is built for AEC-Q100 Grade 1 on IHP SG13G2 at 140 MHz with OpenROAD-flow-sc
 
 ![lrp_top after routing](runs/pictures/lrp_top_route.png)
 
-*lrp_top after routing and the ECO stage, from the final run (runs/final_run.rst, commit
+*lrp_top after routing and the ECO stage, from the release 1.0 run (runs/final_run.rst, commit
 f7f8171): the four partitions along the north edge as macros, the log and capture SRAMs at the
 west end by the ring pins, the keystream SRAM by its pins, the sample buses running north from
-the south edge. The routed partition of the same run is in runs/pictures/lrp_rx_route.png.*
+the south edge. The release 1.1 run's layouts differ in wiring and one diode a level
+(runs/pictures/lrp_top_release_1_1.png, runs/pictures/lrp_rx_release_1_1.png).*
 
-Both levels are **signed off**. One `make -j2 signoff` from a fresh clone of f7f8171, with
-`build/` linked to an empty folder, gave SIGNOFF PASS at `lrp_rx` (28 checks passing) and at
-`lrp_top` (29 checks passing, its `levels` item on the partition among them), and recorded both
-in runs/signoff.csv. Every own check passed except the clock-trunk report, which stands in
-`signoff/pending` with its figures and three recorded attempts (runs/trunk_layers.rst), so the
-make target itself ended non-zero.
+Release 1.0 (f7f8171) is **signed off** at both levels. Release 1.1 (224a600) puts the clock
+trunks on Metal4 and Metal5 by a trunk stage after the ECO. Its one `make -j2 signoff` from a
+clean checkout gave SIGNOFF PASS at `lrp_rx` (and at its `--release`), and the trunk report
+passed at both levels, but `lrp_top` failed sign-off on two items that the trunk stage caused:
+aged setup at -0.093 ns, and five Metal4 shorts where the stage widened the top's last micron of
+trunk over each partition's `clk` pin. Release 1.0 therefore stays the signed-off top, and both
+items are open (What is open).
+
+## Release 1.1
+
+Release 1.1 is the run of runs/release_1_1.rst, one `make -j2 signoff` from a fresh clone of
+224a600 with `build/` linked to an empty folder.
+
+| Level | `signoff run` in `make -j2 signoff` | `signoff run --release` |
+|---|---|---|
+| lrp_rx | SIGNOFF PASS, 28 checks passing (runs/release_1_1_rx_signoff.txt) | SIGNOFF PASS, 29 checks passing (runs/release_1_1_release_rx_signoff.txt) |
+| lrp_top | SIGNOFF FAIL: `slack` (setup, func, aged, -0.093 ns) and `routing` (5 Metal4 shorts at the partitions' `clk` pins); the other 27 checks pass, DRC, LVS and `levels` among them (runs/release_1_1_top_signoff.txt) | not signed off, so not a release |
+
+What changed from 1.0:
+
+- Trunk stage (`make trunk-LEVEL`, `flow/scripts/trunk_eco.tcl`), after the ECO in the chain of
+  both levels. The trunks are routed alone with the router's layer range on Metal4 and Metal5,
+  so every pin is reached by a via stack, the nets near their pins after them, then the nets
+  that the rerouting took over the slew limit, then any net over the antenna rule below and
+  above the trunk layers. The partition's `clk` port moves to Metal4 at the same place.
+  The misses of 1.0 by cause are in runs/trunk_causes.rst and every attempt in
+  runs/trunk_layers.rst.
+- Trunk report: 0 segments below Metal4 and 0 at single width on 897 partition and 302 top
+  trunk nets (from 882 and 137 in 1.0).
+- Metal-only check (`make metal-only-LEVEL`, part of `make signoff`): no cell, pin, net, port,
+  row or macro changed, except one antenna diode added at each level for a gate that no
+  rerouting took under the rule, so the check fails at both levels and names them.
+- The top's hand-off Liberty carries no clock tree paths, and its abstract leaves a TopMetal2
+  lane free along every supply strap. The read-back checks both.
+- The grade check compares every constraint, capacitance, limit and power value of the aged
+  views with the kit's, and fails on any value that loosens it.
+- `make signoff` checks its tools, the kit and its Python modules first (`make prerequisites`).
+
+To rebuild release 1.0: clone the repository, `git checkout f7f8171`, link `build/` to an empty
+folder and run `make -j2 signoff` (about 2.5 hours on 15 cores).
 
 ## Release 1.0
 
-Release 1.0 is the final run's layout at commit f7f8171 (runs/final_run.rst). The records
-committed after it change no flow input.
+Release 1.0 is the final run's layout at commit f7f8171 (runs/final_run.rst). Its hand-off
+views have the two faults that release 1.1 corrects in the views' generator.
 
 | Level | `signoff run` in `make -j2 signoff` | `signoff run --release` |
 |---|---|---|
@@ -44,8 +79,21 @@ committed after it change no flow input.
 
 ## Targets and measured results
 
-Figures are from the final run (runs/final_run.rst, f7f8171) by `signoff run`, unless a row
-names another source. "Flat" figures are `make flat-checks` on both levels' sign-off netlists
+Release 1.1 run (runs/release_1_1.rst, 224a600), the figures that the trunk stage moved, by
+`signoff run` unless a row names another source:
+
+| Target | Specification | Measured |
+|---|---|---|
+| Main clock, aged slow library, setup | 7.14 ns, 5% OCV, 0.21 ns uncertainty | lrp_rx +0.425 ns, lrp_top -0.093 ns (fails) |
+| Hold | closes at every corner, 50 ps uncertainty | lrp_rx +0.052 ns, lrp_top +0.079 ns |
+| Clock trunks | Metal4 and Metal5, double width and spacing | no trunk wire below Metal4 or at single width on 897 partition and 302 top trunk nets (`make trunk-report-LEVEL`) |
+| Metal-only trunk stage | no cell changed | one antenna diode added at each level, nothing else (`make metal-only-LEVEL`) |
+| Routing check | no router violation | lrp_rx passes, lrp_top 5 Metal4 shorts at the partitions' `clk` pins |
+| DRC and LVS | kit decks, no waiver | pass at both levels |
+| Sign-off | SIGNOFF PASS at both levels | lrp_rx SIGNOFF PASS, lrp_top SIGNOFF FAIL |
+
+Release 1.0 figures follow. They are from the final run (runs/final_run.rst, f7f8171) by
+`signoff run`, unless a row names another source. "Flat" figures are `make flat-checks` on both levels' sign-off netlists
 and SPEFs (runs/final_flat.txt).
 
 | Target | Specification | Measured | Source |
@@ -97,8 +145,8 @@ unchanged.
   (`flow/scripts/eco.tcl`). The ECO buffers any gate pin that its antenna repair leaves in
   violation, runs a second round when its extraction still shows a miss, and fails on any
   antenna violation, open net or router marker it leaves.
-- SIGNOFF PASS at both levels in one `make -j2 signoff` from a clean checkout, with
-  runs/signoff.csv recorded from it, and the partition's `signoff run --release`.
+- Release 1.0: SIGNOFF PASS at both levels in one `make -j2 signoff` from a clean checkout of
+  f7f8171, and at both levels' `signoff run --release`.
 - Setup and hold at every corner, data-net and clock slew, the clock skew through the hierarchy
   (0.502 ns at aged against 0.7) and flat timing across both levels.
 - `make signoff` (`tests/signoff.sh`): `signoff run` at both levels, then the scan shift, the
@@ -107,24 +155,31 @@ unchanged.
   has self-tests that see it fail on bad inputs.
 - Hand-off views with a read-back of each (`make handoff`, `make handoff-readback`) and timing
   reports at every level, mode and corner (`make timing-reports`), from the final run.
+- Release 1.1: the trunk stage in the chain of both levels, the trunk report passing at both
+  levels (no trunk wire below Metal4 or at single width), the metal-only check in `make
+  signoff`, the partition signed off with it (SIGNOFF PASS, and PASS at `--release`), the top's
+  hand-off Liberty without clock tree paths and its abstract with a TopMetal2 lane along every
+  supply strap (both in the read-back), the grade check on every constraint, capacitance, limit
+  and power value, and the prerequisite check at the start of `make signoff`.
 
 ## What is open
 
-- Trunk report (in `signoff/pending`): every trunk net carries the double-width rule, but 882
-  Metal2 and Metal3 segments on 458 partition nets and 137 on 89 top nets lie more than 3 um from
-  a pin of their net (final run). Three approaches are recorded in runs/trunk_layers.rst. Most
-  misses are on nets of three or more pins where the trunk arrives on Metal4 and the last microns
-  drop to Metal3 inside a 7.2 um gcell, below what the global router's guides can steer.
-- The top's aged setup closes with +0.053 ns, inside the 0.1 ns that the repair aims for after
-  routing. The preview run of the same flow before the tree fix read +0.123 ns.
-- The top's hand-off Liberty gives `clk` a `min_clock_tree_path` of 1.995 ns (the log SRAM's
-  port A) and a `max_clock_tree_path` of 0.923 ns (up to `u_rx3/clk`, without the partition's
-  own insertion) at slow, so neither is the block's insertion delay; doc/integration.rst gives
-  the arrival to balance to. The grade check does not compare setup, hold or capacitance tables
-  with the kit.
-- The top's abstract obstructs TopMetal2 from x = 0, so the 10.08 um between the west die edge
-  and the west ends of the supply straps is covered and a chip router reaches only the straps'
-  east ends (doc/integration.rst).
+- The top at release 1.1 fails sign-off on two items that the trunk stage caused, so release 1.0
+  stays the signed-off top:
+  - Aged setup -0.093 ns on `u_timestamp.decided_bin[1]` to `u_timestamp.rng_timestamp[33]`
+    (+0.072 ns after the ECO). The clock arrivals moved by at most 10 ps. Two nets of the path
+    gained load from new neighbours after the nets near the trunk pins were routed again, and
+    routing the path's 30 data nets again alone did not recover it (runs/release_1_1.rst). The
+    repair aims for 0.1 ns after routing, and 1.0 had only +0.053 ns.
+  - Five Metal4 shorts between the partitions' obstruction and the top's four partition clock
+    nets. The stage widens the router's default-width stub over each partition's `clk` pin to
+    the trunk rule, centred on the stub, which lies up to 0.1 um off the pin's centre at the top's
+    placement, so the widened stub reaches past the pin.
+- The metal-only check fails at both levels of release 1.1 on one antenna diode each (at
+  `u_profile.g_position[1].g_bank[1].u_clock_gate.u_cell_clone12/GATE` in the partition, at the
+  buffer of `scan_in[3]` at the top). Rerouting below and above the trunk layers, and layer jumps
+  from the global router, left those two gates over the rule (runs/trunk_layers.rst).
+- The integration notes' clock and timing figures are those of the release 1.0 run.
 - Mutant survivors are listed in runs/ci_mutants.rst; the top has 14,733 cells against an
   estimate of 12,500.
 
@@ -143,12 +198,16 @@ OpenROAD (with its `sta`), KLayout with its Python module, Python 3 with pytest 
 | `make layout` | both levels from synthesis to GDS, where a level has no GDS yet |
 | `make place-LEVEL`, `make cts-LEVEL route-LEVEL final-LEVEL` | one level's stages |
 | `make abstract-lrp_rx` | the partition's LEF and Liberty views, one session a corner |
-| `make -j2 signoff` | `make layout` with the ECO stages, then `signoff run` at both levels (the partition's beside the top's flow) and the project's own checks (`tests/signoff.sh`) |
+| `make -j2 signoff` | `make prerequisites`, `make layout` with the ECO and trunk stages, then `signoff run` at both levels (the partition's beside the top's flow) and the project's own checks (`tests/signoff.sh`) |
 | `make handoff` | GDS, LEF, Liberty and SPEF for every corner, timing and layout netlists and SDC per mode of both levels, under `build/handoff/` |
+| `make handoff-lrp_top-views` | the top's abstract, Liberty and SPEF alone, under `build/handoff/lrp_top/` |
 | `make flat-checks` | flat timing, skew through the hierarchy and clock-tree slew, from sign-off's netlists and SPEFs |
 | `make trunk-report-LEVEL`, `make tm2-spacing`, `make ir-sum` | the trunk report, TopMetal2 wide-line spacing, the IR-drop sum |
 | `make scan-shift-LEVEL`, `make xcheck` | scan flush through every chain, four-state reset check |
 | `make eco-LEVEL` | the post-route ECO stage, part of `make layout` |
+| `make trunk-LEVEL` | the trunk stage on the ECO's result (trunks alone on Metal4 and Metal5, then the nets near them, slew and antenna rounds), part of `make layout` |
+| `make metal-only-LEVEL` | the trunk stage's result against the ECO's: any cell, pin, net, port or floorplan change but fillers fails |
+| `make prerequisites` | the tools, the kit and the Python modules that `make signoff` needs, checked before its first stage |
 | `make clock-roots-LEVEL` | every register on its placement clock root |
 | `make timing-reports`, `make handoff-readback` | timing at every level, mode and corner; read-back of the hand-off views |
 | `make integration-figures` | every run figure of doc/integration.rst, from the build folder |
