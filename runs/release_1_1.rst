@@ -3,7 +3,7 @@ Release 1.1 run
 
 Release 1.1 adds the trunk stage to the chain of both levels. The run is one ``make -j2
 signoff`` from a fresh clone of commit 224a600 with ``build/`` linked to an empty folder,
-started at 21:50. Both levels' sign-off had ended by 00:52. Up to the ECO stage it reproduced release 1.0 exactly
+started at 21:50 and ended at 01:06 with exit status 2. Up to the ECO stage it reproduced release 1.0 exactly
 (partition aged setup +0.346 ns and hold +0.054 ns at fast after the ECO, as in 1.0).
 
 Trunk stage
@@ -156,3 +156,22 @@ centre reaches 0.1 um past the pin's west edge into the partition's obstruction.
 passed (``drc`` 3 of 3, the partitions as black boxes), as did ``levels`` and the outline goals.
 The widening must follow the pin's own edges, and the aged setup loss needs a fix at its cause.
 Neither was done in this session.
+
+Own checks
+----------
+
+``tests/signoff.sh`` after the sign-off command, from ``make -j2 signoff``::
+
+   PASS scan_shift_lrp_rx (4 chains), scan_shift_lrp_top (20 chains), xcheck,
+        clock_roots_lrp_rx, clock_roots_lrp_top, hier_check_tests, ir_sum, tm2_spacing,
+        trunk_report_lrp_rx, trunk_report_lrp_top, signoff_lrp_rx
+   FAIL flat_checks (flat timing: func aged setup -0.093 ns, the top's path above; hierarchy
+        skew and clock slew pass), metal_only_lrp_rx, metal_only_lrp_top (one diode each),
+        signoff_lrp_top
+
+Flat figures (``make flat-checks``): setup +0.272 ns at slow and -0.093 ns at aged, hold
++0.057 ns at fast; skew through the hierarchy 0.431 ns slow, 0.475 aged, 0.268 typical,
+0.173 fast (1.0: 0.502 at aged); clock slew at every tree pin 0.273 ns worst at aged
+(``clkbuf_leaf_238_clk_regs/A``). ``make handoff``, ``make handoff-readback``, ``make
+timing-reports`` and the top's ``signoff run --release`` were started on this run's databases
+after it ended. Their results were not in when this record was written.

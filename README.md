@@ -89,6 +89,8 @@ Release 1.1 run (runs/release_1_1.rst, 224a600), the figures that the trunk stag
 | Clock trunks | Metal4 and Metal5, double width and spacing | no trunk wire below Metal4 or at single width on 897 partition and 302 top trunk nets (`make trunk-report-LEVEL`) |
 | Metal-only trunk stage | no cell changed | one antenna diode added at each level, nothing else (`make metal-only-LEVEL`) |
 | Routing check | no router violation | lrp_rx passes, lrp_top 5 Metal4 shorts at the partitions' `clk` pins |
+| Clock skew through the hierarchy | 0.7 ns | flat 0.431 ns slow, 0.475 aged, 0.268 typical, 0.173 fast (`make flat-checks`) |
+| Clock slew | 0.35 ns at every tree pin | flat 0.273 ns worst at aged |
 | DRC and LVS | kit decks, no waiver | pass at both levels |
 | Sign-off | SIGNOFF PASS at both levels | lrp_rx SIGNOFF PASS, lrp_top SIGNOFF FAIL |
 
