@@ -172,6 +172,8 @@ Own checks
 Flat figures (``make flat-checks``): setup +0.272 ns at slow and -0.093 ns at aged, hold
 +0.057 ns at fast; skew through the hierarchy 0.431 ns slow, 0.475 aged, 0.268 typical,
 0.173 fast (1.0: 0.502 at aged); clock slew at every tree pin 0.273 ns worst at aged
-(``clkbuf_leaf_238_clk_regs/A``). ``make handoff``, ``make handoff-readback``, ``make
-timing-reports`` and the top's ``signoff run --release`` were started on this run's databases
-after it ended. Their results were not in when this record was written.
+(``clkbuf_leaf_238_clk_regs/A``). On this run's databases after it ended: ``make handoff`` passed its
+checks (exit 0), ``make handoff-readback`` passed all 18 sessions, the top's views with no
+clock tree paths and all 70 supply pin shapes free of obstruction, ``make timing-reports``
+wrote its summary and exited 2 on the same flat aged miss, and the top's ``signoff run
+--release`` gave SIGNOFF FAIL with 28 checks passing and ``routing`` and ``slack`` failing.

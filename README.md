@@ -31,7 +31,7 @@ Release 1.1 is the run of runs/release_1_1.rst, one `make -j2 signoff` from a fr
 | Level | `signoff run` in `make -j2 signoff` | `signoff run --release` |
 |---|---|---|
 | lrp_rx | SIGNOFF PASS, 28 checks passing (runs/release_1_1_rx_signoff.txt) | SIGNOFF PASS, 29 checks passing (runs/release_1_1_release_rx_signoff.txt) |
-| lrp_top | SIGNOFF FAIL: `slack` (setup, func, aged, -0.093 ns) and `routing` (5 Metal4 shorts at the partitions' `clk` pins); the other 27 checks pass, DRC, LVS and `levels` among them (runs/release_1_1_top_signoff.txt) | not signed off, so not a release |
+| lrp_top | SIGNOFF FAIL: `slack` (setup, func, aged, -0.093 ns) and `routing` (5 Metal4 shorts at the partitions' `clk` pins); the other 27 checks pass, DRC, LVS and `levels` among them (runs/release_1_1_top_signoff.txt) | SIGNOFF FAIL, 28 checks passing, `routing` and `slack` failing |
 
 What changed from 1.0:
 
