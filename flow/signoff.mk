@@ -35,7 +35,8 @@ eco-%: build/%/grade/grade.tcl
 TRUNK_RESULTS = $(CURDIR)/build/$*/results/ihp-sg13g2/$*/trunk
 TRUNK_REPORTS = $(CURDIR)/build/$*/reports/ihp-sg13g2/$*/trunk
 TRUNK_ORFS = $(ORFS) FLOW_VARIANT=trunk run RUN_SCRIPT=$(CURDIR)/flow/scripts/trunk_eco.tcl \
-  TRUNK_PIN_REACH=3 TRUNK_ROUTE_ITERATIONS=30 TRUNK_ANTENNA_MARGIN=20 TRUNK_DIODE=sg13g2_antennanp
+  TRUNK_PIN_REACH=3 TRUNK_ROUTE_ITERATIONS=30 TRUNK_ANTENNA_MARGIN=20 TRUNK_DIODE=sg13g2_antennanp \
+  TRUNK_KEEP_SETUP=0.4 TRUNK_KEEP_HOLD=0.1
 .PHONY: trunk-%
 trunk-%: NUM_CORES = 8
 trunk-lrp_rx: TRUNK_PORTS = clk
@@ -45,8 +46,14 @@ trunk-lrp_top: TRUNK_ANTENNA_PLAN = 1:Metal2-Metal3 2:Metal4-TopMetal1 3:diodes
 trunk-%: build/%/grade/grade.tcl
 	rm -rf $(TRUNK_RESULTS) $(TRUNK_REPORTS)
 	mkdir -p $(TRUNK_RESULTS) $(TRUNK_REPORTS)
-	$(TRUNK_ORFS) RUN_LOG_NAME_STEM=6_0_trunk TRUNK_PHASE=trunks TRUNK_PORTS="$(TRUNK_PORTS)" \
-	  TRUNK_SOURCE=$(ECO_RESULTS)/6_final.odb TRUNK_RESULT=$(TRUNK_RESULTS)/6_0_trunk.odb
+	for try in 1 2 3; do \
+	  lines=$$(cat $(TRUNK_REPORTS)/trunk_unkept_nets.txt 2>/dev/null | wc -l); \
+	  $(TRUNK_ORFS) RUN_LOG_NAME_STEM=6_0_trunk TRUNK_PHASE=trunks TRUNK_PORTS="$(TRUNK_PORTS)" \
+	    TRUNK_SOURCE=$(ECO_RESULTS)/6_final.odb TRUNK_RESULT=$(TRUNK_RESULTS)/6_0_trunk.odb \
+	    TRUNK_UNKEEP=$(TRUNK_REPORTS)/trunk_unkept_nets.txt && break; \
+	  test $$try -lt 3 && test $$(cat $(TRUNK_REPORTS)/trunk_unkept_nets.txt 2>/dev/null | wc -l) -gt $$lines \
+	    || exit 1; \
+	done
 	$(TRUNK_ORFS) RUN_LOG_NAME_STEM=6_0_trunk_near TRUNK_PHASE=near \
 	  TRUNK_SOURCE=$(TRUNK_RESULTS)/6_0_trunk.odb TRUNK_RESULT=$(TRUNK_RESULTS)/6_0_trunk_near.odb
 	$(TRUNK_ORFS) RUN_LOG_NAME_STEM=6_0_trunk_slew TRUNK_PHASE=slew \

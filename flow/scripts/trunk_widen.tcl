@@ -1,5 +1,87 @@
 # Paths of a trunk net on a trunk layer drawn at less than the rule's width get the rule.
 # The wire is encoded again opcode by opcode, with its junctions renumbered.
+# The router reaches a block's pin, which is as wide as the rule, at the default width and
+# off the pin's centre line (0.095 um at the top's partition clk pins). Widened about that
+# line, the stub reached past the pin into the block's obstruction: five Metal4 shorts at
+# sign-off in release 1.1's first run. Such a stub is therefore first moved onto the pin's
+# centre line, with the points of the net next to the pin that share its line.
+set ::trunk_aligned 0
+proc align_block_pin_stubs {net items trunk_layers} {
+  set ::trunk_aligned 0
+  set reach [ord::microns_to_dbu 3.0]
+  set count [llength $items]
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] px1 py1 px2 py2
+    # The axis across the pin's long side: a pin taller than wide takes vertical stubs.
+    if {$py2 - $py1 >= $px2 - $px1} {
+      set across 0
+      set centre [expr {($px1 + $px2) / 2}]
+    } else {
+      set across 1
+      set centre [expr {($py1 + $py2) / 2}]
+    }
+    # A path point on a trunk layer inside the pin gives the stub's line.
+    set line ""
+    set layer ""
+    for {set index 0} {$index < $count} {incr index} {
+      set item [lindex $items $index]
+      if {[lindex $item 0] in {path junction}} {
+        set layer [[lindex $item 1] getName]
+        continue
+      }
+      if {[lindex $item 0] in {point point_ext} && $layer in $trunk_layers} {
+        lassign [lindex $item 1] x y
+        if {$x >= $px1 && $x <= $px2 && $y >= $py1 && $y <= $py2} {
+          set line [expr {$across == 0 ? $x : $y}]
+          break
+        }
+      }
+    }
+    if {$line eq "" || $line == $centre} {
+      continue
+    }
+    # Every point on that line within reach of the pin moves; a via at one of them would
+    # lose its other layer's wire, so the stub is then left as it is.
+    set moves {}
+    set blocked 0
+    for {set index 0} {$index < $count} {incr index} {
+      set item [lindex $items $index]
+      if {[lindex $item 0] in {point point_ext}} {
+        lassign [lindex $item 1] x y
+        set along [expr {$across == 0 ? $x : $y}]
+        if {$along == $line && $x >= $px1 - $reach && $x <= $px2 + $reach
+            && $y >= $py1 - $reach && $y <= $py2 + $reach} {
+          lappend moves $index
+          set next [lindex [lindex $items [expr {$index + 1}]] 0]
+          if {$next in {tech_via via}} {
+            set blocked 1
+          }
+        }
+      }
+    }
+    if {$blocked} {
+      utl::warn FLW 846 "[$net getName]: a via on the stub to [[$iterm getInst] getName]\
+        [[$iterm getMTerm] getName] keeps it off the pin's centre line"
+      continue
+    }
+    foreach index $moves {
+      set item [lindex $items $index]
+      set point [lindex $item 1]
+      lset point $across $centre
+      lset item 1 $point
+      lset items $index $item
+    }
+    set ::trunk_aligned 1
+    utl::info FLW 847 "[$net getName]: [llength $moves] points of the stub to\
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] moved onto the pin's centre line"
+  }
+  return $items
+}
+
 proc widen_trunk_paths {net} {
   set rule [$net getNonDefaultRule]
   set wire [$net getWire]
@@ -55,6 +137,8 @@ proc widen_trunk_paths {net} {
     }
   }
 
+  set items [align_block_pin_stubs $net $items [dict keys $layer_rules]]
+
   # WIDEN
   set widened 0
   set count [llength $items]
@@ -87,7 +171,7 @@ proc widen_trunk_paths {net} {
       incr widened
     }
   }
-  if {$widened == 0} {
+  if {$widened == 0 && !$::trunk_aligned} {
     return 0
   }
 
@@ -140,5 +224,5 @@ proc widen_trunk_paths {net} {
     }
   }
   $encoder end
-  return $widened
+  return [expr {$widened + $::trunk_aligned}]
 }
