@@ -14,13 +14,19 @@ eco-%: NUM_CORES = 8
 # A second round runs on the first one's result when its fresh extraction still shows a
 # miss: in the partition, the antenna buffer of the first round added load to a long net
 # and took 9 clock gate enables to 0.81 ns of slew at aged.
+# The trunk stage routes every signal net again. The top's ECO repairs setup to a wider
+# margin than the partition's, because its closest aged path had only +0.07 ns before the
+# stage; at 0.25 ns its data arrival came 0.13 ns earlier (runs/trunk_layers.rst, item 11).
+ECO_SETUP_MARGIN = 0.05
+eco-lrp_top: ECO_SETUP_MARGIN = 0.25
 eco-%: build/%/grade/grade.tcl
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(RESULTS)/5_route.odb
+	  RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(RESULTS)/5_route.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 	if grep -qx violations $(ECO_RESULTS)/eco_status.txt; then \
 	  cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_eco_round1.odb; \
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
-	    RUN_LOG_NAME_STEM=6_0_eco_round2 ECO_SOURCE=$(ECO_RESULTS)/6_0_eco_round1.odb; \
+	    RUN_LOG_NAME_STEM=6_0_eco_round2 ECO_SOURCE=$(ECO_RESULTS)/6_0_eco_round1.odb \
+	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN); \
 	fi
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
@@ -35,8 +41,7 @@ eco-%: build/%/grade/grade.tcl
 TRUNK_RESULTS = $(CURDIR)/build/$*/results/ihp-sg13g2/$*/trunk
 TRUNK_REPORTS = $(CURDIR)/build/$*/reports/ihp-sg13g2/$*/trunk
 TRUNK_ORFS = $(ORFS) FLOW_VARIANT=trunk run RUN_SCRIPT=$(CURDIR)/flow/scripts/trunk_eco.tcl \
-  TRUNK_PIN_REACH=3 TRUNK_ROUTE_ITERATIONS=30 TRUNK_ANTENNA_MARGIN=20 TRUNK_DIODE=sg13g2_antennanp \
-  TRUNK_KEEP_SETUP=0.4 TRUNK_KEEP_HOLD=0.1
+  TRUNK_PIN_REACH=3 TRUNK_ROUTE_ITERATIONS=30 TRUNK_DIODE=sg13g2_antennanp
 .PHONY: trunk-%
 trunk-%: NUM_CORES = 8
 trunk-lrp_rx: TRUNK_PORTS = clk
@@ -46,14 +51,8 @@ trunk-lrp_top: TRUNK_ANTENNA_PLAN = 1:Metal2-Metal3 2:Metal4-TopMetal1 3:diodes
 trunk-%: build/%/grade/grade.tcl
 	rm -rf $(TRUNK_RESULTS) $(TRUNK_REPORTS)
 	mkdir -p $(TRUNK_RESULTS) $(TRUNK_REPORTS)
-	for try in 1 2 3; do \
-	  lines=$$(cat $(TRUNK_REPORTS)/trunk_unkept_nets.txt 2>/dev/null | wc -l); \
-	  $(TRUNK_ORFS) RUN_LOG_NAME_STEM=6_0_trunk TRUNK_PHASE=trunks TRUNK_PORTS="$(TRUNK_PORTS)" \
-	    TRUNK_SOURCE=$(ECO_RESULTS)/6_final.odb TRUNK_RESULT=$(TRUNK_RESULTS)/6_0_trunk.odb \
-	    TRUNK_UNKEEP=$(TRUNK_REPORTS)/trunk_unkept_nets.txt && break; \
-	  test $$try -lt 3 && test $$(cat $(TRUNK_REPORTS)/trunk_unkept_nets.txt 2>/dev/null | wc -l) -gt $$lines \
-	    || exit 1; \
-	done
+	$(TRUNK_ORFS) RUN_LOG_NAME_STEM=6_0_trunk TRUNK_PHASE=trunks TRUNK_PORTS="$(TRUNK_PORTS)" \
+	  TRUNK_SOURCE=$(ECO_RESULTS)/6_final.odb TRUNK_RESULT=$(TRUNK_RESULTS)/6_0_trunk.odb
 	$(TRUNK_ORFS) RUN_LOG_NAME_STEM=6_0_trunk_near TRUNK_PHASE=near \
 	  TRUNK_SOURCE=$(TRUNK_RESULTS)/6_0_trunk.odb TRUNK_RESULT=$(TRUNK_RESULTS)/6_0_trunk_near.odb
 	$(TRUNK_ORFS) RUN_LOG_NAME_STEM=6_0_trunk_slew TRUNK_PHASE=slew \

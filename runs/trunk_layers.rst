@@ -127,3 +127,43 @@ fresh extraction read, before and after:
      - +0.039 ns
 
 The figures of the release run are in runs/release_1_1.rst.
+
+After release 1.1's first run
+-----------------------------
+
+That run (runs/release_1_1.rst) failed the top on aged setup (-0.093 ns, +0.072 before the
+stage) and on five Metal4 shorts at the partitions' ``clk`` pins. The steps below were tried
+on copies of its ECO databases (commit 12a0858 and its successor), at 6 threads at the top
+and 8 in the partition.
+
+9. Why the top lost setup. Counting wires after each step showed that all 22,117 held nets
+   of the top came out of the trunks' routing with their special-wire copy only: the router
+   drops a held net's own wire when it writes back, and only the trunks' wires were put
+   back. The near step then released every held net without wiring and routed all of them
+   again, not only the 5,676 set aside. On the failing path, ``_02298_`` went from 14.0 to
+   22.1 fF of wire and ``_02407_`` from 14.8 to 19.2 fF. Three ways to keep the nets of
+   critical paths (every path under 0.4 ns of setup or 0.1 ns of hold at any corner: 380
+   top and 260 partition nets) were tried:
+
+   - Kept wires put back after the trunks' routing and held as special wires through the
+     near step: the partition's trunks then left 14 router markers (881 s, against 158 s),
+     shorts with kept leaf clock nets and two kept signal nets over trunk pins. At the top
+     the trunks routed clean, but the near step still had 47 markers after 14 iterations
+     and was stopped.
+   - Leaf clock nets left out of the kept set, which removes most of the partition's
+     blockers.
+   - Kept nets put back as signal nets with their wires into the near step, so that the
+     router may move them: the top's near step stopped on DRT-1231 (pins without an access
+     point, such as ``_26406_/Y`` and scan inputs of registers) next to the kept wires.
+
+   None of them went into the stage. The top's ECO instead repairs setup to a margin of
+   0.25 ns, which covers the loss of that run; the partition keeps 0.05 ns.
+10. The shorts. The router reaches each partition ``clk`` pin (0.4 um wide, 837.40 to 837.80
+    um for ``u_rx0``) at the default width on a line 0.095 um west of the pin's centre, and
+    the stage widened that stub about its own line, 0.095 um past the pin into the
+    partition's obstruction. The stub's points on that line within 3 um of the pin now move
+    onto the pin's centre line before the stub is widened (``align_block_pin_stubs`` in
+    ``flow/scripts/trunk_widen.tcl``), unless a via sits on one of them; and this is done
+    right after the trunks' own routing, so that the nets routed next keep their spacing
+    from the final shape. On the copy, 5 points moved at each of the four partition pins
+    and the trunks stayed clean.

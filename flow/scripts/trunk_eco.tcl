@@ -80,11 +80,12 @@ proc route_markers {report} {
 
 # A held net gets a copy of its wire as special wires, which the detailed router keeps and
 # routes around; the router drops the held net's own wire when it writes back, unless it is
-# copied and put back (copy_wires, restore_wires). In the release 1.1 run only the trunks'
-# wires were put back, so every held net came out of the trunks' routing with its special
-# copy only, and the next step routed all of them again. A net to route again is special
-# without any wiring while others are routed, and becomes a signal net without wires when
-# its turn comes.
+# copied and put back (copy_wires, restore_wires). Only the trunks' wires are put back, so
+# every other net leaves the trunks' routing with its special copy only, and the near step
+# routes all of them again on their saved guides. Nets that kept their wires into that
+# step, as special wires or as signal nets, stopped it (runs/trunk_layers.rst, item 9). A net
+# to route again is special without any wiring while others are routed, and becomes a
+# signal net without wires when its turn comes.
 proc hold_net {net} {
   copy_to_special_wires $net
   $net setSpecial
@@ -101,33 +102,6 @@ proc set_aside {net} {
   }
   $net setSpecial
   $net clearGuides
-}
-
-# TIMING
-# Signal nets on a path with less than the given setup or hold slack at any corner, with
-# their wires, other than clock nets: a leaf clock net runs from its buffer, whose input is
-# a trunk pin, and held there it shorted with the trunk's via stack.
-proc timing_nets {setup hold} {
-  set found {}
-  foreach corner $::env(CORNERS) {
-    foreach {delay limit} [list max $setup min $hold] {
-      foreach path_end [find_timing_paths -scenes $corner -path_delay $delay \
-          -group_path_count 1000000 -endpoint_path_count 1 -slack_max $limit] {
-        foreach pin [[$path_end path] pins] {
-          set net [get_nets -quiet -of_objects $pin]
-          if {$net eq "" || $net eq "NULL"} {
-            continue
-          }
-          set db_net [sta::sta_to_db_net $net]
-          if {$db_net ne "NULL" && ![$db_net isSpecial] && [$db_net getSigType] ni {POWER GROUND CLOCK}
-              && [$db_net getNonDefaultRule] eq "NULL" && [$db_net getWire] ne "NULL"} {
-            dict set found $db_net 1
-          }
-        }
-      }
-    }
-  }
-  return [dict keys $found]
 }
 
 # The router writes every net back when it ends and leaves held nets without their own
@@ -175,12 +149,16 @@ proc route_alone {label layers} {
   set report [file join $::env(REPORTS_DIR) trunk_${label}_drc.rpt]
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(TRUNK_LAYERS)
-  global_route -allow_congestion -congestion_report_file \
-    [file join $::env(REPORTS_DIR) trunk_${label}_congestion.rpt]
-  # Nets that global routing leaves over the antenna rule get layer jumps, never diodes, so
-  # that the stage stays metal-only.
+  # The near step routes every net other than the trunks again (see hold_net) on the guides
+  # that the level's own global routing gave them, saved before the trunks step cleared
+  # them. On fresh guides from a global routing of the whole level, the top's closest aged
+  # path lost 0.17 ns and five nets broke the slew limit; on the saved guides it kept its
+  # slack (runs/trunk_layers.rst, item 11).
   if {$label eq "near"} {
-    repair_antennas -jumper_only -ratio_margin $::env(TRUNK_ANTENNA_MARGIN) -allow_congestion
+    read_guides [file join $::env(RESULTS_DIR) trunk_source.guide]
+  } else {
+    global_route -allow_congestion -congestion_report_file \
+      [file join $::env(REPORTS_DIR) trunk_${label}_congestion.rpt]
   }
   set_routing_layers -signal $layers
   set args [list -output_drc $report -verbose 1 -droute_end_iter $::env(TRUNK_ROUTE_ITERATIONS)]
@@ -213,24 +191,6 @@ foreach net [$block getNets] {
   }
 }
 set near_list [file join $::env(REPORTS_DIR) trunk_near_nets.txt]
-set kept_list [file join $::env(REPORTS_DIR) trunk_kept_nets.txt]
-set kept {}
-set keep {}
-if {$phase ne "trunks"} {
-  set stream [open $kept_list]
-  foreach name [split [string trim [read $stream]] \n] {
-    if {$name eq ""} {
-      continue
-    }
-    set net [$block findNet $name]
-    if {$net eq "NULL" || ![$net isSpecial] || [$net getWire] eq "NULL"} {
-      utl::error FLW 848 "kept net $name is missing, not held or without its wire"
-    }
-    lappend kept $net
-    dict set keep $net 1
-  }
-  close $stream
-}
 
 if {$phase eq "trunks"} {
   remove_fillers
@@ -265,38 +225,9 @@ if {$phase eq "trunks"} {
     utl::info FLW 838 "port $name moved from $old_layer to [lindex $::grade_trunk_layers 0]"
   }
 
-  # TIMING
-  # Every net other than the trunks is routed again in the next step, the nets set aside
-  # first, which moves wiring all over the level: in release 1.1's first run the top lost
-  # 0.165 ns of setup at aged on a path whose nets gained up to 8 fF. The nets of every path
-  # with less than TRUNK_KEEP_SETUP of setup or TRUNK_KEEP_HOLD of hold at any corner keep
-  # their wires and stay held until the stage ends.
-  # A kept net that blocks a trunk's via stack is named in the router's markers; the step
-  # then ends, and make runs it again with that net set aside (TRUNK_UNKEEP).
-  set unkept {}
-  if {[file exists $::env(TRUNK_UNKEEP)]} {
-    set stream [open $::env(TRUNK_UNKEEP)]
-    foreach name [split [string trim [read $stream]] \n] {
-      dict set unkept $name 1
-    }
-    close $stream
-  }
-  set kept {}
-  foreach net [timing_nets $::env(TRUNK_KEEP_SETUP) $::env(TRUNK_KEEP_HOLD)] {
-    if {![dict exists $unkept [$net getName]]} {
-      lappend kept $net
-    }
-  }
-  set listing [open $kept_list w]
-  foreach net $kept {
-    puts $listing [$net getName]
-    dict set keep $net 1
-  }
-  close $listing
-
   # NETS
   # Every routed signal net other than the trunks is held, except the nets near a trunk pin,
-  # which are set aside and routed again after the trunks; the kept nets are never set aside.
+  # which are set aside and routed again after the trunks.
   set trunk_pins {}
   foreach net $trunks {
     lappend trunk_pins {*}[pin_boxes $net]
@@ -308,16 +239,15 @@ if {$phase eq "trunks"} {
       lappend others $net
     }
   }
+  # Guides of every net as the level's global routing left them, for the near step.
+  write_guides [file join $::env(RESULTS_DIR) trunk_source.guide]
   timed hold {
     foreach net $others {
       hold_net $net
     }
-    set near {}
-    foreach net [nets_near_boxes $others $trunk_pins [ord::microns_to_dbu $::env(TRUNK_PIN_REACH)]] {
-      if {![dict exists $keep $net]} {
-        set_aside $net
-        lappend near $net
-      }
+    set near [nets_near_boxes $others $trunk_pins [ord::microns_to_dbu $::env(TRUNK_PIN_REACH)]]
+    foreach net $near {
+      set_aside $net
     }
     foreach net $trunks {
       if {[$net getWire] ne "NULL"} {
@@ -332,37 +262,15 @@ if {$phase eq "trunks"} {
   }
   close $listing
   utl::info FLW 832 "[llength $trunks] trunk nets, [llength $others] nets held,\
-    [llength $near] of them within $::env(TRUNK_PIN_REACH) um of a trunk pin set aside,\
-    [llength $kept] kept with their wires for timing"
+    [llength $near] of them within $::env(TRUNK_PIN_REACH) um of a trunk pin set aside"
 
   # TRUNKS
   # The router's layer limits hold for every signal net, and only the trunks are signal nets
   # now, so every trunk pin is reached by a via stack.
-  set copies [copy_wires $kept]
   timed route_trunks {
     set markers [route_alone trunks $::env(TRUNK_LAYERS)]
   }
-  restore_wires $copies
   if {$markers > 0} {
-    set stream [open [file join $::env(REPORTS_DIR) trunk_trunks_drc.rpt]]
-    set blockers {}
-    foreach {all name} [regexp -all -inline {net:(\S+)} [read $stream]] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      if {$net ne "NULL" && [dict exists $keep $net] && [$net getName] ni $blockers} {
-        lappend blockers [$net getName]
-      }
-    }
-    close $stream
-    if {[llength $blockers] > 0} {
-      set stream [open $::env(TRUNK_UNKEEP) a]
-      puts $stream [join $blockers \n]
-      close $stream
-      utl::error FLW 849 "[llength $blockers] kept nets in the trunks' $markers router violations,\
-        set aside in the next try: $blockers"
-    }
     utl::error FLW 839 "the trunks alone left $markers router violations (trunk_trunks_drc.rpt)"
   }
   # The stubs onto block pins get the rule's width here, so that the nets routed next keep
@@ -372,18 +280,17 @@ if {$phase eq "trunks"} {
 }
 
 if {$phase eq "near"} {
-  # The trunks are held in turn, and every other net is a signal net again. Global routing
-  # gives each of them new guides, so that the router can route the nets set aside and move
-  # any other net out of their way, while the held trunks stay as they are.
+  # The trunks are held in turn, and every other net is a signal net again, with its saved
+  # guides, so that the router can route the nets set aside and move any other net out of
+  # their way, while the held trunks stay as they are.
   # The router writes every net back when it ends, and leaves held nets without their own
   # wires, so the trunks' wires are copied first and put back after it.
-  set copies [copy_wires [concat $trunks $kept]]
+  set copies [copy_wires $trunks]
   foreach net $trunks {
     hold_net $net
   }
   foreach net [$block getNets] {
-    if {[$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getNonDefaultRule] eq "NULL"
-        && ![dict exists $keep $net]} {
+    if {[$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getNonDefaultRule] eq "NULL"} {
       release_net $net
     }
   }
@@ -427,7 +334,7 @@ if {$phase eq "slew"} {
   set markers 0
   if {[llength $names] > 0} {
     utl::info FLW 845 "[llength $names] nets over the slew limit routed again: [lrange $names 0 19]"
-    set copies [copy_wires [concat $trunks $kept]]
+    set copies [copy_wires $trunks]
     set rerouted {}
     foreach name $names {
       set net [$block findNet $name]
@@ -479,7 +386,7 @@ if {$phase eq "antenna"} {
   if {[llength $names] > 0} {
     utl::info FLW 842 "antenna round $label: [llength $names] nets routed again on\
       $::env(TRUNK_ANTENNA_LAYERS)"
-    set copies [copy_wires [concat $trunks $kept]]
+    set copies [copy_wires $trunks]
     set rerouted {}
     foreach name $names {
       set net [$block findNet $name]
