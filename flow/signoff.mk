@@ -14,19 +14,14 @@ eco-%: NUM_CORES = 8
 # A second round runs on the first one's result when its fresh extraction still shows a
 # miss: in the partition, the antenna buffer of the first round added load to a long net
 # and took 9 clock gate enables to 0.81 ns of slew at aged.
-# The trunk stage routes every signal net again. The top's ECO repairs setup to a wider
-# margin than the partition's, because its closest aged path had only +0.07 ns before the
-# stage; at 0.25 ns its data arrival came 0.13 ns earlier (runs/trunk_layers.rst, item 11).
-ECO_SETUP_MARGIN = 0.05
-eco-lrp_top: ECO_SETUP_MARGIN = 0.25
 eco-%: build/%/grade/grade.tcl
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(RESULTS)/5_route.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+	  RUN_LOG_NAME_STEM=6_0_eco ECO_SOURCE=$(RESULTS)/5_route.odb ECO_UPSIZE_SLACK=0.15
 	if grep -qx violations $(ECO_RESULTS)/eco_status.txt; then \
 	  cp $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_0_eco_round1.odb; \
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco_round2 ECO_SOURCE=$(ECO_RESULTS)/6_0_eco_round1.odb \
-	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN); \
+	    ECO_UPSIZE_SLACK=0.15; \
 	fi
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/

@@ -159,6 +159,70 @@ timed repair_slew {
 }
 set_max_transition $grade_max_transition [current_design]
 
+# SETUP UPSIZING
+# The resizer estimates every net it edits from global routes, and read the top's closest
+# aged path 0.17 ns better than the extraction after it, so it stopped short. Each
+# combinational cell on a path under ECO_UPSIZE_SLACK at any corner therefore first gets the
+# next drive strength, judged on the extracted wires (on the top, 19 cells took aged setup
+# from -0.023 to +0.189 ns before rerouting).
+proc next_size {master} {
+  if {[regexp {^sg13g2_s?(df|dl)|^sg13g2_s?lgcp|^sg13g2_antenna} $master]
+      || ![regexp {^(sg13g2_.*)_([0-9]+)$} $master -> base size]} {
+    return ""
+  }
+  set larger {}
+  foreach candidate [get_lib_cells -quiet */${base}_*] {
+    set candidate_name [get_name $candidate]
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $candidate_name]} {
+        set barred 1
+      }
+    }
+    if {!$barred && [regexp "^${base}_(\[0-9\]+)\$" $candidate_name -> other] && $other > $size} {
+      lappend larger $other
+    }
+  }
+  if {[llength $larger] == 0} {
+    return ""
+  }
+  return ${base}_[lindex [lsort -integer -unique $larger] 0]
+}
+
+set upsize {}
+foreach corner $::env(CORNERS) {
+  foreach path_end [find_timing_paths -scenes $corner -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $::env(ECO_UPSIZE_SLACK)] {
+    foreach pin [[$path_end path] pins] {
+      set pin_name [get_full_name $pin]
+      set slash [string last / $pin_name]
+      if {$slash < 0} {
+        continue
+      }
+      set cell [get_cells -quiet [string range $pin_name 0 [expr {$slash - 1}]]]
+      if {[llength $cell] != 1} {
+        continue
+      }
+      set held 0
+      foreach output [get_pins -quiet -of_objects $cell -filter "direction==output"] {
+        set net [get_nets -quiet -of_objects $output]
+        if {$net ne "" && [[sta::sta_to_db_net $net] isDoNotTouch]} {
+          set held 1
+        }
+      }
+      set larger [next_size [get_property $cell ref_name]]
+      if {!$held && $larger ne ""} {
+        dict set upsize [get_full_name $cell] $larger
+      }
+    }
+  }
+}
+dict for {name master} $upsize {
+  replace_cell $name $master
+}
+utl::info FLW 817 "[dict size $upsize] cells on paths under $::env(ECO_UPSIZE_SLACK) ns upsized"
+report_corners upsized
+
 # Nets the resizer edits are estimated from global routes until the final extraction, which
 # read 0.09 ns less setup slack on them than the estimate in the partition's first round.
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
