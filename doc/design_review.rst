@@ -8,7 +8,8 @@ and reported only faults they could show. R1 to R13 are their findings. S1
 to S5 come from a second review, which read the plan and the requirements.
 The row after them is not a review finding. It records a change that we made to
 the S3 and S4 fixes while building the ring reset. H1 to H7 are faults found in
-release 1.0 after its hand-off, each fixed in release 1.1.
+release 1.0 after its hand-off, and H8 and H9 faults of release 1.1's first run,
+each fixed in release 1.1.
 
 The specification carries every fix. The tests named below are runs of the
 testbench, run by the sign-off bench check of ``lrp_top``
@@ -200,13 +201,13 @@ testbench, run by the sign-off bench check of ``lrp_top``
        Metal2 and no via stack could land on the pin.
      - serious
      - The trunk stage moves the pin to Metal4 at the same place, and the top
-       reaches it on its own trunk layer. The last micron over the pin, which
-       the router draws at the default width, gets the rule's width. Open: the
-       widening is centred on the router's stub, up to 0.1 um off the pin's
-       centre, and sign-off's routing check finds five shorts with the
-       partition's obstruction there.
-     - ``make trunk-report-lrp_top`` (passes), ``routing`` of ``signoff run
-       signoff/lrp_top.toml`` in the release 1.1 run (fails)
+       reaches it on its own trunk layer. The router draws the last micron
+       over the pin at the default width and 0.095 um off the pin's centre, so
+       that stub is moved onto the pin's centre line and then gets the rule's
+       width. Widened about its own line in the first 1.1 run, it reached into
+       the partition's obstruction (five shorts).
+     - ``make trunk-report-lrp_top``, ``routing`` of ``signoff run
+       signoff/lrp_top.toml`` in the release 1.1 run
    * - H3
      - Rerouting trunks could move or replace cells, which would void the
        repaired timing and the hand-off netlists.
@@ -215,8 +216,9 @@ testbench, run by the sign-off bench check of ``lrp_top``
        every instance, pin, net, port, row and macro with the repaired
        database and fails on any change other than fillers. Antenna misses of
        rerouted nets are routed again below the trunk layers, then above them.
-       A gate still over the rule after that gets a diode, which the check
-       reports as the stage's one departure from metal only.
+       A gate still over the rule after that would get a diode, which the
+       check reports as a departure from metal only. The first 1.1 run needed
+       one at each level, the release run none.
      - ``make metal-only-LEVEL`` in ``make signoff``, ``tests/test_metal_only.py``
    * - H4
      - The top's hand-off Liberty gave ``clk`` a ``max_clock_tree_path`` below
@@ -249,4 +251,24 @@ testbench, run by the sign-off bench check of ``lrp_top``
        before the first stage, installs pytest and numpy as CI does, and stops
        at once with a plain message when it can't.
      - ``tests/prerequisites.sh`` (``make prerequisites``)
+   * - H8
+     - The trunk stage's first run took the top's closest aged path from
+       +0.072 to -0.093 ns. The router drops a held net's wire when it writes
+       back, so every signal net was routed again, on fresh guides from a
+       global routing without timing repair.
+     - serious
+     - The trunks step saves every net's guides before it clears them, and
+       the near step routes each net again along its saved guides.
+     - runs/trunk_layers.rst (items 9 and 11), ``slack`` of ``signoff run``
+       at both levels in the release 1.1 run
+   * - H9
+     - The post-route ECO's resizer estimates the nets it edits from global
+       routes and read the top's closest aged path 0.17 ns better than the
+       extraction after it, so its repairs fell short and a second round
+       stopped on RSZ-0074.
+     - serious
+     - Before the resizer, the ECO gives every combinational cell on a path
+       under 0.15 ns the next drive strength, judged on the extracted wires.
+     - runs/trunk_layers.rst (item 12), the ECO's extraction in the release
+       1.1 run
 

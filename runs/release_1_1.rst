@@ -1,13 +1,207 @@
 Release 1.1 run
 ===============
 
-Release 1.1 adds the trunk stage to the chain of both levels. The run is one ``make -j2
-signoff`` from a fresh clone of commit 224a600 with ``build/`` linked to an empty folder,
-started at 21:50 and ended at 01:06 with exit status 2. Up to the ECO stage it reproduced release 1.0 exactly
-(partition aged setup +0.346 ns and hold +0.054 ns at fast after the ECO, as in 1.0).
+Release 1.1 is the second run of the trunk stage, one ``make -j2 signoff`` in a fresh clone
+with ``build/`` linked to an empty folder, started at 02:36 at commit ac6e4e8. The partition
+went through its flow, ECO, trunk stage and sign-off at that commit (SIGNOFF PASS, and PASS
+at ``--release``). The top's ECO then stopped on RSZ-0074 in its second round (item 12 of
+runs/trunk_layers.rst), and ``make`` exited 2 at 04:24. The same checkout was brought to
+a7330ea, which changes the ECO only, and ``make -j2 signoff`` went on from the top's ECO at
+04:48. Every later figure is from that continuation. The first run (224a600) follows below.
+
+Changes from the first run
+--------------------------
+
+- The trunks step saves every net's guides, and the near step routes on them in place of a
+  fresh global routing (runs/trunk_layers.rst, item 11).
+- A stub onto a block's pin moves onto the pin's centre line before it is widened, and the
+  widening is done right after the trunks' own routing (item 10).
+- The ECO gives every combinational cell on a path under 0.15 ns the next drive strength
+  before the resizer (item 12).
+
+ECO
+---
+
+The top came from routing at -0.008 ns of aged setup (the first run's top had +0.072 ns,
+since the partition's new views changed its synthesis and placement). The ECO's upsizing
+gave 27 cells on paths under 0.15 ns the next drive strength, and its extraction after
+rerouting read +0.180 ns at aged, as estimated before rerouting, so no second round ran.
+The partition's ECO ran at ac6e4e8, before that change. Its closest path (+0.346 ns at
+aged) lies above 0.15 ns at every corner, so the change would select no cell there.
 
 Trunk stage
 -----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - lrp_rx
+     - lrp_top
+   * - Trunks alone on Metal4 and Metal5
+     - 897 trunk nets, 9,576 of 22,379 nets set aside, clean in 254 s; ``clk`` moved
+       from Metal2 to Metal4
+     - 302 trunk nets, 5,502 of 22,103 nets set aside, clean in 40 s; the stubs onto
+       ``u_rx0``, ``u_rx2`` and ``u_rx3`` ``clk`` moved onto the pins' centre lines, all four
+       widened
+   * - Every other net routed again on its saved guides
+     - 9,612 markers to none in 640 s
+     - 6,626 markers to none in 264 s
+   * - Slew round
+     - no net over the limit
+     - no net over the limit
+   * - Antenna rounds (below the trunks, above them)
+     - 12 and 8 nets, no diode
+     - 1 net in the first round, no diode
+   * - End
+     - no router marker, no open net, no antenna violation
+     - no router marker, no open net, no antenna violation
+
+The stage's own extraction, before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, corner
+     - Setup before
+     - Setup after
+     - Hold before
+     - Hold after
+   * - lrp_rx, slow
+     - +0.751 ns
+     - +0.735 ns
+     - +0.220 ns
+     - +0.222 ns
+   * - lrp_rx, aged
+     - +0.346 ns
+     - +0.314 ns
+     - +0.218 ns
+     - +0.221 ns
+   * - lrp_rx, fast
+     - +1.988 ns
+     - +1.986 ns
+     - +0.054 ns
+     - +0.046 ns
+   * - lrp_top, slow
+     - +0.463 ns
+     - +0.458 ns
+     - +0.265 ns
+     - +0.258 ns
+   * - lrp_top, aged
+     - +0.180 ns
+     - +0.148 ns
+     - +0.340 ns
+     - +0.320 ns
+   * - lrp_top, fast
+     - +2.176 ns
+     - +2.175 ns
+     - +0.068 ns
+     - +0.062 ns
+
+Trunk report and metal-only check
+---------------------------------
+
+::
+
+   lrp_rx: Metal4 wire 0.400 um 43,469 um, Metal5 wire 0.400 um 40,596 um on 897 trunk nets
+           missed wire segments 0 on 0 trunk nets       TRUNK REPORT PASS
+   lrp_top: Metal4 wire 0.400 um 24,291 um, Metal5 wire 0.400 um 33,856 um on 302 trunk nets
+           missed wire segments 0 on 0 trunk nets       TRUNK REPORT PASS
+
+   lrp_rx  differences: instance 0, pin 0, net 0, port 0, floorplan 0, block master 0
+           nets with a changed wire 10294 of 23276 routed
+           ports with changed pin shapes 1 of 157 (clk)   METAL ONLY PASS
+   lrp_top differences: instance 0, pin 0, net 0, port 0, floorplan 0, block master 0
+           nets with a changed wire 5688 of 22405 routed  METAL ONLY PASS
+
+The stage is metal-only at both levels. It changed the wires of 10,294 partition and 5,688
+top nets, against 15,875 and 12,397 in the first run.
+
+Sign-off
+--------
+
+``signoff run`` in ``tests/signoff.sh`` recorded the top's rows into runs/signoff.csv (cleared
+before the continuation). The partition's rows stand from the first run, and its ``record``
+check compared them (17 of 17 within bounds).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at aged
+     - Hold
+   * - lrp_rx
+     - SIGNOFF PASS, 29 checks passing (runs/release_1_1_rx_signoff.txt); ``--release``
+       SIGNOFF PASS, 29 checks passing (runs/release_1_1_release_rx_signoff.txt)
+     - +0.314 ns
+     - +0.046 ns
+   * - lrp_top
+     - SIGNOFF PASS, 29 checks passing (runs/release_1_1_top_signoff.txt); ``--release``
+       not recorded here yet
+     - +0.148 ns
+     - +0.062 ns
+
+The top's DRC took 3,197 s of its run, and its LVS 954 s.
+
+Own checks
+----------
+
+Every step of ``tests/signoff.sh`` passed and ``make -j2 signoff`` exited 0 at 06:14::
+
+   PASS clock_roots_lrp_rx, clock_roots_lrp_top, flat_checks, hier_check_tests, ir_sum,
+        metal_only_lrp_rx, metal_only_lrp_top, scan_shift_lrp_rx (4 chains),
+        scan_shift_lrp_top (20 chains), signoff_lrp_rx, signoff_lrp_top, tm2_spacing,
+        trunk_report_lrp_rx, trunk_report_lrp_top, xcheck
+
+Flat figures (``make flat-checks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+     - Skew of ``clk`` through the hierarchy
+   * - slow
+     - +0.303 ns
+     - +0.242 ns
+     - 0.480 ns
+   * - aged
+     - +0.030 ns
+     - +0.242 ns
+     - 0.527 ns
+   * - typical
+     - +1.441 ns
+     - +0.119 ns
+     - 0.301 ns
+   * - fast
+     - +2.120 ns
+     - +0.051 ns
+     - 0.186 ns
+
+The flat aged setup path runs from the port ``ks_valid`` to ``u_ks_buffer.ks_ready``. Clock slew at every tree pin is 0.241 ns at worst (aged,
+``u_rx0/clkbuf_0_u_profile.g_position[1].g_bank[5].bank_clk_clone5/A``).
+
+Hand-off and timing reports
+---------------------------
+
+On the run's databases after ``make`` ended: ``make handoff`` passed its checks (exit 0),
+``make handoff-readback`` passed all 18 sessions (the top's views with no clock tree paths,
+all 70 supply pin shapes of its abstract free of obstruction), and ``make timing-reports``
+wrote its summary and exited 0, with flat timing passing at every mode and corner.
+
+
+
+First run (224a600)
+-------------------
+
+The first run was one ``make -j2 signoff`` from a fresh clone of commit 224a600 with
+``build/`` linked to an empty folder, started at 21:50 and ended at 01:06 with exit status 2. Up to the ECO stage it reproduced release 1.0 exactly
+(partition aged setup +0.346 ns and hold +0.054 ns at fast after the ECO, as in 1.0).
+
+Trunk stage
+~~~~~~~~~~~
 
 The stage (``make trunk-LEVEL``, ``flow/scripts/trunk_eco.tcl``) starts from the ECO's
 database and runs one OpenROAD session a step. runs/trunk_layers.rst gives the reasons for
@@ -94,7 +288,7 @@ alone (on a copy of this run's databases) gave -0.095 ns, no better, so it did n
 the flow.
 
 Trunk report and metal-only check
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -120,7 +314,7 @@ diode above, and finds no other difference:
            MISS instance trunk_antenna_diode_0 (standard sg13g2_antennanp) added
 
 Sign-off
---------
+~~~~~~~~
 
 ``signoff run`` in ``tests/signoff.sh`` recorded both levels into runs/signoff.csv.
 
@@ -132,13 +326,13 @@ Sign-off
      - Setup at aged
      - Hold
    * - lrp_rx
-     - SIGNOFF PASS, 28 checks passing (runs/release_1_1_rx_signoff.txt); ``--release``
-       SIGNOFF PASS, 29 checks passing (runs/release_1_1_release_rx_signoff.txt)
+     - SIGNOFF PASS, 28 checks passing (runs/release_1_1_first_rx_signoff.txt); ``--release``
+       SIGNOFF PASS, 29 checks passing (runs/release_1_1_first_release_rx_signoff.txt)
      - +0.425 ns
      - +0.052 ns
    * - lrp_top
      - SIGNOFF FAIL, 27 checks passing, ``slack`` and ``routing`` failing
-       (runs/release_1_1_top_signoff.txt)
+       (runs/release_1_1_first_top_signoff.txt)
      - -0.093 ns
      - +0.079 ns
 
@@ -158,7 +352,7 @@ The widening must follow the pin's own edges, and the aged setup loss needs a fi
 Neither was done in this session.
 
 Own checks
-----------
+~~~~~~~~~~
 
 ``tests/signoff.sh`` after the sign-off command, from ``make -j2 signoff``::
 

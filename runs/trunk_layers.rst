@@ -133,8 +133,8 @@ After release 1.1's first run
 
 That run (runs/release_1_1.rst) failed the top on aged setup (-0.093 ns, +0.072 before the
 stage) and on five Metal4 shorts at the partitions' ``clk`` pins. The steps below were tried
-on copies of its ECO databases (commit 12a0858 and its successor), at 6 threads at the top
-and 8 in the partition.
+on copies of its ECO databases (commits 12a0858 and ac6e4e8), at 4 to 6 threads at the
+top and 6 to 8 in the partition, except item 12, which is from the release run.
 
 9. Why the top lost setup. Counting wires after each step showed that all 22,117 held nets
    of the top came out of the trunks' routing with their special-wire copy only: the router
@@ -156,8 +156,7 @@ and 8 in the partition.
      router may move them: the top's near step stopped on DRT-1231 (pins without an access
      point, such as ``_26406_/Y`` and scan inputs of registers) next to the kept wires.
 
-   None of them went into the stage. The top's ECO instead repairs setup to a margin of
-   0.25 ns, which covers the loss of that run; the partition keeps 0.05 ns.
+   None of them went into the stage.
 10. The shorts. The router reaches each partition ``clk`` pin (0.4 um wide, 837.40 to 837.80
     um for ``u_rx0``) at the default width on a line 0.095 um west of the pin's centre, and
     the stage widened that stub about its own line, 0.095 um past the pin into the
@@ -167,3 +166,47 @@ and 8 in the partition.
     right after the trunks' own routing, so that the nets routed next keep their spacing
     from the final shape. On the copy, 5 points moved at each of the four partition pins
     and the trunks stayed clean.
+11. Saved guides. The near step had routed every net on guides from a fresh global routing
+    of the whole level, without the timing repair of the flow's own global routing. The
+    trunks step now writes every net's guides (``write_guides``) before it clears them, and
+    the near step reads them back (``read_guides``) in place of a global routing, so each
+    net is routed again along the way the flow chose for it. On the top (ECO at a setup
+    margin of 0.25 ns, see below) the router went from 6,625 markers to none in seven
+    iterations, as it did on fresh guides (7,267 to none). The same extraction after the
+    near step read:
+
+    .. list-table::
+       :header-rows: 1
+
+       * - Near step on
+         - Aged setup
+         - Fast hold
+         - Slew misses
+       * - fresh guides
+         - -0.094 ns
+         - +0.067 ns
+         - 5 (worst 0.83 ns)
+       * - saved guides
+         - +0.085 ns
+         - +0.065 ns
+         - none
+
+    The whole stage on the copies then needed no slew round and no diode at either level.
+    The antenna rounds routed 1 top net and 12 and 8 partition nets again. The trunk report
+    and the metal-only check passed at both levels, and ``signoff run --only`` passed
+    ``routing``, ``slack``, ``clocks`` and ``electrical`` at both (top setup +0.086 ns and
+    hold +0.069 ns, partition +0.314 ns and +0.046 ns).
+    The global router's layer jumps for antennas (``repair_antennas -jumper_only``) need a
+    global routing in the session and went out with it; the antenna rounds remain.
+12. The ECO ahead of the stage. The top's ECO was tried with a resizer margin of 0.25 ns
+    instead of 0.05 ns. On the copy it resized 6 cells and swapped pins on 5, and the
+    closest path (``u_timestamp.decided_bin[1]`` to ``rng_timestamp[33]``) arrived 0.13 ns
+    earlier, but the ECO's own extraction read +0.078 ns at aged (from +0.072) where the
+    resizer had estimated +0.251 ns, since it estimates every net it edits from global
+    routes. In the release run, whose top came from routing at -0.008 ns, that ECO's first
+    round ended at -0.023 ns and its second stopped on RSZ-0074 (no global route to three
+    of a net's four pins). The margin went back to 0.05 ns, and the ECO now first gives
+    every combinational cell on a path under 0.15 ns at any corner the next drive strength,
+    judged on the extracted wires: on that round's database 19 cells took aged setup from
+    -0.023 to +0.189 ns before any rerouting.
+

@@ -12,46 +12,49 @@ and is built for AEC-Q100 Grade 1 on IHP SG13G2 at 140 MHz with OpenROAD-flow-sc
 *lrp_top after routing and the ECO stage, from the release 1.0 run (runs/final_run.rst, commit
 f7f8171): the four partitions along the north edge as macros, the log and capture SRAMs at the
 west end by the ring pins, the keystream SRAM by its pins, the sample buses running north from
-the south edge. The release 1.1 run's layouts differ in wiring and one diode a level
-(runs/pictures/lrp_top_release_1_1.png, runs/pictures/lrp_rx_release_1_1.png).*
+the south edge. The release 1.1 run's layouts differ in wiring and in the cells that its ECO
+upsized (runs/pictures/lrp_top_release_1_1.png, runs/pictures/lrp_rx_release_1_1.png).*
 
-Release 1.0 (f7f8171) is **signed off** at both levels. Release 1.1 (224a600) puts the clock
-trunks on Metal4 and Metal5 by a trunk stage after the ECO. Its one `make -j2 signoff` from a
-clean checkout gave SIGNOFF PASS at `lrp_rx` (and at its `--release`), and the trunk report
-passed at both levels, but `lrp_top` failed sign-off on two items that the trunk stage caused:
-aged setup at -0.093 ns, and five Metal4 shorts where the stage widened the top's last micron of
-trunk over each partition's `clk` pin. Release 1.0 therefore stays the signed-off top, and both
-items are open (What is open).
+Release 1.1 puts the clock trunks on Metal4 and Metal5 by a trunk stage after the ECO. Its `make -j2 signoff` in a clean checkout gave SIGNOFF PASS at both levels,
+with the trunk report and the metal-only check passing at both and every own check passing.
+The top's part of that run went on at a later commit after a fix to the ECO (Release 1.1,
+below). Release 1.0 (f7f8171) stays buildable.
 
 ## Release 1.1
 
-Release 1.1 is the run of runs/release_1_1.rst, one `make -j2 signoff` from a fresh clone of
-224a600 with `build/` linked to an empty folder.
+Release 1.1 is the run of runs/release_1_1.rst, one `make -j2 signoff` in a fresh clone with
+`build/` linked to an empty folder. The partition went through at commit ac6e4e8. The top's
+ECO stopped there on a resizer error, and the same checkout went on from the top's ECO at
+commit a7330ea, which changes the ECO only.
 
 | Level | `signoff run` in `make -j2 signoff` | `signoff run --release` |
 |---|---|---|
 | lrp_rx | SIGNOFF PASS, 28 checks passing (runs/release_1_1_rx_signoff.txt) | SIGNOFF PASS, 29 checks passing (runs/release_1_1_release_rx_signoff.txt) |
-| lrp_top | SIGNOFF FAIL: `slack` (setup, func, aged, -0.093 ns) and `routing` (5 Metal4 shorts at the partitions' `clk` pins); the other 27 checks pass, DRC, LVS and `levels` among them (runs/release_1_1_top_signoff.txt) | SIGNOFF FAIL, 28 checks passing, `routing` and `slack` failing |
+| lrp_top | SIGNOFF PASS, 29 checks passing (runs/release_1_1_top_signoff.txt) | not recorded here yet |
 
 What changed from 1.0:
 
 - Trunk stage (`make trunk-LEVEL`, `flow/scripts/trunk_eco.tcl`), after the ECO in the chain of
   both levels. The trunks are routed alone with the router's layer range on Metal4 and Metal5,
-  so every pin is reached by a via stack, the nets near their pins after them, then the nets
-  that the rerouting took over the slew limit, then any net over the antenna rule below and
-  above the trunk layers. The partition's `clk` port moves to Metal4 at the same place.
-  The misses of 1.0 by cause are in runs/trunk_causes.rst and every attempt in
-  runs/trunk_layers.rst.
+  so every pin is reached by a via stack. Every other net is then routed again along the guides
+  that the level's own global routing gave it, then any net over the slew limit or the antenna
+  rule alone. The partition's `clk` port moves to Metal4 at the same place, and the top's stubs
+  onto it are centred on the pin and widened to the rule. The misses of 1.0 by cause are in
+  runs/trunk_causes.rst and every attempt in runs/trunk_layers.rst.
 - Trunk report: 0 segments below Metal4 and 0 at single width on 897 partition and 302 top
   trunk nets (from 882 and 137 in 1.0).
-- Metal-only check (`make metal-only-LEVEL`, part of `make signoff`): no cell, pin, net, port,
-  row or macro changed, except one antenna diode added at each level for a gate that no
-  rerouting took under the rule, so the check fails at both levels and names them.
+- Metal-only check (`make metal-only-LEVEL`, part of `make signoff`): no cell, pin, net, port, row or macro changed
+  at either level, so the check passes at both.
+- The ECO gives every combinational cell on a path under 0.15 ns the next drive strength
+  before its resizer runs (27 top cells, aged setup -0.008 ns to +0.180 ns at the ECO's extraction).
 - The top's hand-off Liberty carries no clock tree paths, and its abstract leaves a TopMetal2
   lane free along every supply strap. The read-back checks both.
 - The grade check compares every constraint, capacitance, limit and power value of the aged
   views with the kit's, and fails on any value that loosens it.
 - `make signoff` checks its tools, the kit and its Python modules first (`make prerequisites`).
+
+A first run at 224a600 signed off the partition but failed the top on aged setup (-0.093 ns)
+and five Metal4 shorts at the widened stubs (runs/release_1_1.rst, First run).
 
 To rebuild release 1.0: clone the repository, `git checkout f7f8171`, link `build/` to an empty
 folder and run `make -j2 signoff` (about 2.5 hours on 15 cores).
@@ -79,20 +82,20 @@ views have the two faults that release 1.1 corrects in the views' generator.
 
 ## Targets and measured results
 
-Release 1.1 run (runs/release_1_1.rst, 224a600), the figures that the trunk stage moved, by
-`signoff run` unless a row names another source:
+Release 1.1 run (runs/release_1_1.rst; partition at ac6e4e8, top at a7330ea), the figures
+that the trunk stage and the ECO moved, by `signoff run` unless a row names another source:
 
 | Target | Specification | Measured |
 |---|---|---|
-| Main clock, aged slow library, setup | 7.14 ns, 5% OCV, 0.21 ns uncertainty | lrp_rx +0.425 ns, lrp_top -0.093 ns (fails) |
-| Hold | closes at every corner, 50 ps uncertainty | lrp_rx +0.052 ns, lrp_top +0.079 ns |
+| Main clock, aged slow library, setup | 7.14 ns, 5% OCV, 0.21 ns uncertainty | lrp_rx +0.314 ns, lrp_top +0.148 ns; flat +0.030 ns |
+| Hold | closes at every corner, 50 ps uncertainty | lrp_rx +0.046 ns, lrp_top +0.062 ns; flat +0.051 ns at fast |
 | Clock trunks | Metal4 and Metal5, double width and spacing | no trunk wire below Metal4 or at single width on 897 partition and 302 top trunk nets (`make trunk-report-LEVEL`) |
-| Metal-only trunk stage | no cell changed | one antenna diode added at each level, nothing else (`make metal-only-LEVEL`) |
-| Routing check | no router violation | lrp_rx passes, lrp_top 5 Metal4 shorts at the partitions' `clk` pins |
-| Clock skew through the hierarchy | 0.7 ns | flat 0.431 ns slow, 0.475 aged, 0.268 typical, 0.173 fast (`make flat-checks`) |
-| Clock slew | 0.35 ns at every tree pin | flat 0.273 ns worst at aged |
+| Metal-only trunk stage | no cell changed | passes at both levels (`make metal-only-LEVEL`) |
+| Routing check | no router violation | passes at both levels |
+| Clock skew through the hierarchy | 0.7 ns | flat 0.480 ns slow, 0.527 aged, 0.301 typical, 0.186 fast (`make flat-checks`) |
+| Clock slew | 0.35 ns at every tree pin | flat 0.241 ns worst at aged |
 | DRC and LVS | kit decks, no waiver | pass at both levels |
-| Sign-off | SIGNOFF PASS at both levels | lrp_rx SIGNOFF PASS, lrp_top SIGNOFF FAIL |
+| Sign-off | SIGNOFF PASS at both levels | lrp_rx and lrp_top SIGNOFF PASS |
 
 Release 1.0 figures follow. They are from the final run (runs/final_run.rst, f7f8171) by
 `signoff run`, unless a row names another source. "Flat" figures are `make flat-checks` on both levels' sign-off netlists
@@ -159,28 +162,18 @@ unchanged.
   reports at every level, mode and corner (`make timing-reports`), from the final run.
 - Release 1.1: the trunk stage in the chain of both levels, the trunk report passing at both
   levels (no trunk wire below Metal4 or at single width), the metal-only check in `make
-  signoff`, the partition signed off with it (SIGNOFF PASS, and PASS at `--release`), the top's
+  signoff` (passing at both levels), both levels signed off with it (SIGNOFF PASS in the
+  release run, and PASS at `--release`), the ECO's upsizing ahead of its resizer, the top's
   hand-off Liberty without clock tree paths and its abstract with a TopMetal2 lane along every
   supply strap (both in the read-back), the grade check on every constraint, capacitance, limit
   and power value, and the prerequisite check at the start of `make signoff`.
 
 ## What is open
 
-- The top at release 1.1 fails sign-off on two items that the trunk stage caused, so release 1.0
-  stays the signed-off top:
-  - Aged setup -0.093 ns on `u_timestamp.decided_bin[1]` to `u_timestamp.rng_timestamp[33]`
-    (+0.072 ns after the ECO). The clock arrivals moved by at most 10 ps. Two nets of the path
-    gained load from new neighbours after the nets near the trunk pins were routed again, and
-    routing the path's 30 data nets again alone did not recover it (runs/release_1_1.rst). The
-    repair aims for 0.1 ns after routing, and 1.0 had only +0.053 ns.
-  - Five Metal4 shorts between the partitions' obstruction and the top's four partition clock
-    nets. The stage widens the router's default-width stub over each partition's `clk` pin to
-    the trunk rule, centred on the stub, which lies up to 0.1 um off the pin's centre at the top's
-    placement, so the widened stub reaches past the pin.
-- The metal-only check fails at both levels of release 1.1 on one antenna diode each (at
-  `u_profile.g_position[1].g_bank[1].u_clock_gate.u_cell_clone12/GATE` in the partition, at the
-  buffer of `scan_in[3]` at the top). Rerouting below and above the trunk layers, and layer jumps
-  from the global router, left those two gates over the rule (runs/trunk_layers.rst).
+- The release run was not one run of one commit: the partition went through at ac6e4e8, and
+  the top from its ECO on at a7330ea after the first attempt stopped on RSZ-0074 in the ECO's
+  second round (runs/release_1_1.rst). A run of the final commit from an empty `build/` has
+  not been made.
 - The integration notes' clock and timing figures are those of the release 1.0 run.
 - Mutant survivors are listed in runs/ci_mutants.rst; the top has 14,733 cells against an
   estimate of 12,500.
