@@ -138,7 +138,7 @@ check compared them (17 of 17 within bounds).
      - +0.046 ns
    * - lrp_top
      - SIGNOFF PASS, 29 checks passing (runs/release_1_1_top_signoff.txt); ``--release``
-       not recorded here yet
+       SIGNOFF PASS, 30 checks passing (runs/release_1_1_release_top_signoff.txt)
      - +0.148 ns
      - +0.062 ns
 

@@ -29,8 +29,8 @@ commit a7330ea, which changes the ECO only.
 
 | Level | `signoff run` in `make -j2 signoff` | `signoff run --release` |
 |---|---|---|
-| lrp_rx | SIGNOFF PASS, 28 checks passing (runs/release_1_1_rx_signoff.txt) | SIGNOFF PASS, 29 checks passing (runs/release_1_1_release_rx_signoff.txt) |
-| lrp_top | SIGNOFF PASS, 29 checks passing (runs/release_1_1_top_signoff.txt) | not recorded here yet |
+| lrp_rx | SIGNOFF PASS, 29 checks passing (runs/release_1_1_rx_signoff.txt) | SIGNOFF PASS, 29 checks passing (runs/release_1_1_release_rx_signoff.txt) |
+| lrp_top | SIGNOFF PASS, 29 checks passing (runs/release_1_1_top_signoff.txt) | SIGNOFF PASS, 30 checks passing (runs/release_1_1_release_top_signoff.txt) |
 
 What changed from 1.0:
 
