@@ -7,7 +7,8 @@ went through its flow, ECO, trunk stage and sign-off at that commit (SIGNOFF PAS
 at ``--release``). The top's ECO then stopped on RSZ-0074 in its second round (item 12 of
 runs/trunk_layers.rst), and ``make`` exited 2 at 04:24. The same checkout was brought to
 a7330ea, which changes the ECO only, and ``make -j2 signoff`` went on from the top's ECO at
-04:48. Every later figure is from that continuation. The first run (224a600) follows below.
+04:48. At 04:58 the checkout took 39145d3 as well, which only clears the top's rows in
+runs/signoff.csv so that the top's sign-off records them. Every later figure is from that continuation. The first run (224a600) follows below.
 
 Changes from the first run
 --------------------------
@@ -22,8 +23,9 @@ Changes from the first run
 ECO
 ---
 
-The top came from routing at -0.008 ns of aged setup (the first run's top had +0.072 ns,
-since the partition's new views changed its synthesis and placement). The ECO's upsizing
+The top came from routing at -0.008 ns of aged setup. The first run's top had +0.072 ns,
+but the partition's views had changed with its trunk stage, and the top was built against
+them. The ECO's upsizing
 gave 27 cells on paths under 0.15 ns the next drive strength, and its extraction after
 rerouting read +0.180 ns at aged, as estimated before rerouting, so no second round ran.
 The partition's ECO ran at ac6e4e8, before that change. Its closest path (+0.346 ns at
