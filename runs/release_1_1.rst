@@ -7,7 +7,7 @@ went through its flow, ECO, trunk stage and sign-off at that commit (SIGNOFF PAS
 at ``--release``). The top's ECO then stopped on RSZ-0074 in its second round (item 12 of
 runs/trunk_layers.rst), and ``make`` exited 2 at 04:24. The same checkout was brought to
 a7330ea, which changes the ECO only, and ``make -j2 signoff`` went on from the top's ECO at
-04:48. At 04:58 the checkout took 39145d3 as well, which only clears the top's rows in
+04:48. At 04:57 the checkout took 39145d3 as well, which only clears the top's rows in
 runs/signoff.csv so that the top's sign-off records them. Every later figure is from that continuation. The first run (224a600) follows below.
 
 Changes from the first run
