@@ -9,7 +9,7 @@ to S5 come from a second review, which read the plan and the requirements.
 The row after them is not a review finding. It records a change that we made to
 the S3 and S4 fixes while building the ring reset. H1 to H7 are faults found in
 release 1.0 after its hand-off, and H8 and H9 faults of release 1.1's first run,
-each fixed in release 1.1.
+each fixed in release 1.1. H10, found in the release 1.1 run, is open.
 
 The specification carries every fix. The tests named below are runs of the
 testbench, run by the sign-off bench check of ``lrp_top``
@@ -271,4 +271,17 @@ testbench, run by the sign-off bench check of ``lrp_top``
        under 0.15 ns the next drive strength, judged on the extracted wires.
      - runs/trunk_layers.rst (item 12), the ECO's extraction in the release
        1.1 run
+   * - H10
+     - The SDC counts port budgets from the register nearest the mean clock
+       arrival. Sign-off takes that mean over the top's own registers; the
+       flat session of ``make flat-checks``, in OpenSTA without a database,
+       takes it over the registers of both levels, so its input budgets start
+       later (mean 2.718 ns against 2.556 at aged, the reference a register
+       of ``u_rx1``). It reads the ``ks_valid`` path at +0.030 ns of aged
+       setup, sign-off at +0.200 ns.
+     - minor
+     - Open. Both pass. The integration notes give sign-off's budgets and list
+       the difference.
+     - ``make flat-checks`` and ``slack`` of ``signoff run
+       signoff/lrp_top.toml`` in the release 1.1 run
 

@@ -12,10 +12,10 @@ on TopMetal2. Ports, registers and result formats are specified in the
 interface document (*Bateleur-LRP interface*), and these notes give what the
 chip must provide around the block.
 
-Figures are taken from the final run (f7f8171, ``runs/final_run.rst``), one
-``make -j2 signoff`` in a clean clone of commit f7f8171 followed there by
-``make handoff``, and each names its run. The final run builds the die and
-core given above. ``doc/integration_figures.py`` prints every run figure of
+Figures are taken from the release 1.1 run (a79fda1, ``runs/release_1_1.rst``),
+one ``make -j2 signoff`` in a clean clone of commit a79fda1 with ``build/``
+linked to an empty folder, followed there by ``make handoff``, and each names
+its run. The run builds the die and core given above. ``doc/integration_figures.py`` prints every run figure of
 these notes from that run's build folder, each with the report or database it
 comes from (``make integration-figures`` writes
 ``build/integration_figures.txt``).
@@ -25,7 +25,7 @@ Pins
 ====
 
 Every signal pin is on the south or the west edge. Positions below are pin
-centres in the final run (f7f8171) abstract, in um from the lower left corner
+centres in the release 1.1 run (a79fda1) abstract, in um from the lower left corner
 of the die.
 
 .. list-table::
@@ -60,7 +60,7 @@ of the die.
 
    * - Ports
      - Pins
-     - Place (final run (f7f8171))
+     - Place (release 1.1 run (a79fda1))
    * - ``afe0_*``, ``afe1_*``, ``afe2_*``, ``afe3_*``
      - 4 x 33
      - South, x = 390.72 to 585.60, 1,374.72 to 1,569.60, 2,358.72 to
@@ -135,45 +135,45 @@ should clock the flops that exchange data with the block at that arrival.
      - fast
      - Run
    * - ``clk`` pin to the top's registers, mean
-     - 2.328
-     - 2.546
-     - 1.501
-     - 1.055
-     - final run (f7f8171)
+     - 2.338
+     - 2.556
+     - 1.508
+     - 1.060
+     - release 1.1 run (a79fda1)
    * - ``clk`` pin to the partitions' ``clk`` pins, early to late
-     - 1.06 to 1.18
-     - 1.16 to 1.29
-     - 0.68 to 0.76
-     - 0.46 to 0.51
-     - final run (f7f8171)
+     - 1.07 to 1.21
+     - 1.17 to 1.32
+     - 0.68 to 0.77
+     - 0.46 to 0.52
+     - release 1.1 run (a79fda1)
    * - Partition ``clk`` pin to its registers, mean
-     - 1.561
-     - 1.710
-     - 1.001
-     - 0.687
-     - final run (f7f8171)
+     - 1.576
+     - 1.725
+     - 1.010
+     - 0.694
+     - release 1.1 run (a79fda1)
    * - ``clk`` pin to all 20,542 sinks through the hierarchy, earliest to
        latest
-     - 2.194 to 2.651
-     - 2.396 to 2.898
-     - 1.420 to 1.714
-     - 1.000 to 1.186
-     - final run (f7f8171), flat
+     - 2.196 to 2.676
+     - 2.397 to 2.925
+     - 1.423 to 1.724
+     - 1.004 to 1.190
+     - release 1.1 run (a79fda1), flat
    * - ``ring_clk`` pin to its registers, mean
-     - 1.382
-     - 1.512
-     - 0.888
-     - 0.618
-     - final run (f7f8171)
+     - 1.385
+     - 1.515
+     - 0.890
+     - 0.619
+     - release 1.1 run (a79fda1)
 
 The means are sign-off's clock arrival figures, which count the
 ``sg13g2_buf_4`` that the SDC puts on every input. The partition pin arrivals
 come from OpenROAD on the top's sign-off database and SPEF with sign-off's
 libraries and constraints, and the flat span from ``make flat-checks``. The
-skew through the hierarchy is 0.457 ns at slow and 0.502 ns at aged, within
-the 0.7 ns target (0.294 ns typical, 0.186 ns fast, final run (f7f8171)). Its
-earliest sink is port A of the log SRAM and its latest a bank register of
-``u_rx3``.
+skew through the hierarchy is 0.480 ns at slow and 0.527 ns at aged, within
+the 0.7 ns target (0.301 ns typical, 0.186 ns fast, release 1.1 run
+(a79fda1)). Its earliest sink is port A of the log SRAM and its latest a bank
+register of ``u_rx1``.
 
 The hand-off Liberty views carry no ``min_clock_tree_path`` or
 ``max_clock_tree_path`` values on either clock pin. OpenSTA's
@@ -186,10 +186,11 @@ the maximum below the minimum, because the partition's own insertion of up to
 like those of ``clk``, left out the driving cell that the SDC puts on the pin.
 ``make handoff`` therefore removes the clock tree paths of both pins at every
 corner (``flow/scripts/remove_clock_tree_paths.py``), and
-``make handoff-readback`` fails when the top's view carries any.
+``make handoff-readback`` fails when the top's view carries any. The views of
+the release 1.1 run (a79fda1) carry none at any corner.
 
 The chip should balance ``clk`` to the register arrival in the table above,
-the mean of 2.328 ns at slow with the ``sg13g2_buf_4`` on the pin (2.130 ns
+the mean of 2.338 ns at slow with the ``sg13g2_buf_4`` on the pin (2.139 ns
 for an ideal edge at the pin), because the port budgets are counted from it.
 ``ring_clk`` is balanced to its own register arrival in the same table.
 
@@ -295,9 +296,9 @@ the same cycle, so the security engine may wait for it before raising
 buffer.
 
 Each sample bit is buffered by an ``sg13g2_buf_2`` next to its pin, so a
-sample pin presents at most 5.0 fF at slow (final run (f7f8171) Liberty view).
-With the assumed ``sg13g2_buf_4`` the worst slew on the pin nets is 0.038 ns at
-aged (final run (f7f8171)). The budgets hold for a driver at least that
+sample pin presents at most 5.1 fF at slow (release 1.1 run (a79fda1) Liberty view).
+With the assumed ``sg13g2_buf_4`` the worst slew on the pin nets is 0.039 ns at
+aged (release 1.1 run (a79fda1)). The budgets hold for a driver at least that
 strong.
 
 
@@ -319,15 +320,15 @@ ends of chain k.
    * - 0 to 2
      - ``lrp_top``, ``clk``
      - 633 each
-     - final run (f7f8171)
+     - release 1.1 run (a79fda1)
    * - 3
      - ``lrp_top``, ``ring_clk``
      - 653
-     - final run (f7f8171)
+     - release 1.1 run (a79fda1)
    * - 4i + 4 to 4i + 7
      - Partition ``u_rx<i>`` (i = 0 to 3), ``clk``
      - 1,164 or 1,165
-     - final run (f7f8171)
+     - release 1.1 run (a79fda1)
 
 .. list-table::
    :header-rows: 1
@@ -344,8 +345,8 @@ ends of chain k.
      - Scan shift with both clocks at 25 MHz from the tester. Clock gates
        are held open and the resets bypass their synchronisers.
 
-Every chain of both final netlists was flushed in simulation (final run
-(f7f8171)). Capture, with ``scan_en`` low and ``test_mode`` high, is not a
+Every chain of both final netlists was flushed in simulation (release 1.1 run
+(a79fda1)). Capture, with ``scan_en`` low and ``test_mode`` high, is not a
 constrained mode.
 
 
@@ -363,7 +364,7 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V nominal, and no
 other supply pin. Its pins are the TopMetal2 straps of the top's grid, which
 run east to west across the whole core and over the partitions. The grids
-below are those of the final run (f7f8171) databases.
+below are those of the release 1.1 run (a79fda1) databases.
 
 .. list-table::
    :header-rows: 1
@@ -397,7 +398,7 @@ on another layer. The chip's grid must land on TopMetal2 and join the straps
 at their ends, in line with them, at the west and east edges of the block. Chip-level
 TopMetal2 wider than 5 um that runs beside the block's straps for more than
 50 um must keep 5 um from them (TM2.bR). The block's own TopMetal2 is no wider
-than 4.8 um (``make tm2-spacing``, final run (f7f8171)).
+than 4.8 um (``make tm2-spacing``, release 1.1 run (a79fda1)).
 
 The static IR drop limit is 3% per rail from the block's straps. It is spent
 as 1.5% in each partition and 1.5% at the top, so the chip's drop up to the
@@ -405,8 +406,8 @@ straps comes on top of it.
 
 Sign-off holds every TopMetal2 strap at the supply over its full length, so
 its figures leave out the drop along the straps from where the chip feeds
-them. We estimate that drop from the workload power of the final run
-(f7f8171) (170.0 mW, about 142 mA at 1.2 V) spread evenly over the 35 straps
+them. We estimate that drop from the workload power of the release 1.1 run
+(a79fda1) (169.6 mW, about 141 mA at 1.2 V) spread evenly over the 35 straps
 of a rail. A strap of 4,246.56 um at 0.0145 ohm per square is 12.8 ohm end to
 end, and drops about 6.5 mV (0.54%) at its middle when fed at both ends, or
 about 26 mV (2.2%) at its far end when fed at one. The chip should therefore
@@ -420,14 +421,14 @@ feed both ends of every strap.
      - Figure
      - Run
    * - Partition, worst rail
-     - 0.041% (0.50 mV)
-     - final run (f7f8171)
+     - 0.041% (0.49 mV)
+     - release 1.1 run (a79fda1)
    * - Top, worst rail
-     - 0.066% (0.80 mV)
-     - final run (f7f8171)
+     - 0.052% (0.62 mV)
+     - release 1.1 run (a79fda1)
    * - Sum at the partitions' supply pins
-     - 0.058% (``VDD``), 0.072% (``VSS``)
-     - ``make ir-sum``, final run (f7f8171)
+     - 0.061% (``VDD``), 0.080% (``VSS``)
+     - ``make ir-sum``, release 1.1 run (a79fda1)
 
 
 Keep-outs and routing layers
@@ -444,8 +445,7 @@ each supply strap. A lane runs from the west to the east die edge and is 2 um
 (the layer's spacing) wider than its strap on both sides, so the chip's
 TopMetal2 can reach every strap at both ends, in line with it. This leaves
 1.0 um of obstruction between the two straps of a pair and 41.4 um between
-pairs (final run (f7f8171) layout, abstract as written by the present
-``make handoff``). ``flow/scripts/handoff_lef.tcl`` cuts the lanes out of the
+pairs (release 1.1 run (a79fda1) abstract). ``flow/scripts/handoff_lef.tcl`` cuts the lanes out of the
 obstruction that ``write_abstract_lef`` writes, and stops if any layout shape
 other than the straps' own metal lies in a lane. ``make handoff-readback``
 checks every ``VDD`` and ``VSS`` shape of the abstract the same way: the shape,
@@ -487,8 +487,9 @@ made, go to ``build/handoff/lrp_rx``.
 The views handed off with release 1.0 carried the clock tree path values on
 ``clk`` and ``ring_clk``, and their TopMetal2 obstruction covered the straps
 from x = 0, over the 10.08 um west margin, so a chip router could reach the
-straps only at their east ends. Views written from the same databases by the
-present ``make handoff`` correct both and should replace those of release 1.0.
+straps only at their east ends. The views of release 1.1 correct both and
+replace those of release 1.0. ``make handoff-readback`` passed all 18 of its
+sessions on the release 1.1 run's (a79fda1) views.
 
 
 Grade derivation
@@ -538,23 +539,34 @@ The script stops with an error, and writes no ``grade.tcl``, when:
 - a delay arc has no ``cell_rise`` or ``cell_fall`` table, or a cell table
   without the transition table of the same edge,
 - a scaled value would fall below the kit's,
-- the aged view does not hold the kit's tables in the kit's order and shape,
-  or any value is not 1.08 times the kit's (to within 10^-6), so a
-  factor other than 1.08 fails whether tighter or looser,
-- a ``max_transition`` attribute is added, lost or looser than the kit's,
+- the aged view does not hold the kit's cells, pins, arcs and tables in the
+  kit's order and shape, with the kit's table indexes,
+- a delay or transition value is not 1.08 times the kit's (to within 10^-6),
+  so a factor other than 1.08 fails whether tighter or looser,
+- any other value loosens the kit's: a setup, hold, recovery, removal,
+  non-sequential, no-change, minimum pulse width or minimum period table
+  value, a pin capacitance, a ``min_capacitance``, an internal power or a
+  leakage value below the kit's, or a ``max_capacitance``,
+  ``max_transition`` or ``max_fanout`` above it,
+- any other attribute differs from the kit's, or is added or lost,
 - a kit library's default ``max_transition`` is below 0.8 ns, because the
   design-wide limit would then be looser than the kit,
 - the doubled spacing is below what the kit's parallel-run spacing table asks
   at the doubled width.
 
-The check does not cover everything that could loosen. Setup, hold,
-recovery and removal tables, pin capacitances, capacitance limits and power
-tables are copied from the kit unchanged but are never compared with it. A
-copy of the aged 256x64 SRAM view with its setup table halved, its
-``max_capacitance`` raised or a pin capacitance lowered passes the check. The
-factor 1.08 and the limits of 0.8 ns and 0.35 ns are constants of the script.
-Only 0.8 ns is compared with the kit, and the tests hold all three at their
-values. The SDCs set both transition limits on their own.
+The check runs on every view that the script writes, and ``--check``
+compares views already written with the kit without deriving them again.
+Each run prints, for every library, the number of values compared of each
+kind and the worst ratio of the aged value to the kit's. The script's tests
+see the check fail on a copy of the aged 256x64 SRAM view with its setup
+table halved, its ``max_capacitance`` raised by half and a pin capacitance
+lowered, and on standard-cell views with a hold table halved, leakage or
+internal power lowered, or an arc, pin, cell or table row taken out. In
+release 1.0 the constraint, capacitance and power values were copied from the
+kit but never compared with it. The factor 1.08 and the limits of 0.8 ns and
+0.35 ns are constants of the script. Only 0.8 ns is compared with the kit,
+and the tests hold all three at their values. The SDCs set both transition
+limits on their own.
 
 
 Known risks as built
@@ -567,14 +579,14 @@ The partitions stand along the north edge, so each sample bus climbs straight
 north from its pins to its own partition. No sample wire runs in the three
 49.92 um channels between the partitions, where the partitions' SRAM strips
 face each other. The only SRAM close to a bus is ``u_ks_ram``, which stands
-57.60 um east of the ``afe1`` bus over its 784.48 um height (final run
-(f7f8171)).
+58.08 um east of the ``afe1`` bus over its 784.48 um height (release 1.1 run
+(a79fda1)).
 
 Each bit has an ``sg13g2_buf_2`` port buffer next to its pin, at y = 11.34 to
 18.90 um, and one ``sg13g2_buf_8`` repeater at y = 275.94 to 291.06 um, which
 drives the rest of the way to the partitions' south edge at y = 997.92 um. One
-antenna diode sits on each bit. Figures are from OpenROAD on the final run
-(f7f8171) sign-off database and SPEF.
+antenna diode sits on each bit. Figures are from OpenROAD on the release 1.1 run
+(a79fda1) sign-off database and SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -586,70 +598,79 @@ antenna diode sits on each bit. Figures are from OpenROAD on the final run
      - Worst slew on the pin nets, slow / aged (ns)
      - Setup slack into the partition, slow / aged (ns)
    * - ``afe0``
-     - 996 to 1,050
-     - Metal2 20.65, Metal3 0.28, Metal4 12.34
-     - 0.035 / 0.038
-     - +2.096 / +1.978
+     - 996 to 1,058
+     - Metal2 19.71, Metal3 0.32, Metal4 13.28
+     - 0.036 / 0.039
+     - +2.109 / +1.992
    * - ``afe1``
-     - 996 to 1,052
-     - Metal2 10.11, Metal3 0.35, Metal4 22.87, Metal5 0.004
+     - 996 to 1,062
+     - Metal2 9.96, Metal3 0.38, Metal4 23.02, Metal5 0.008
      - 0.035 / 0.038
-     - +2.027 / +1.904
+     - +2.103 / +1.986
    * - ``afe2``
-     - 996 to 1,049
-     - Metal2 32.98, Metal3 0.30
+     - 997 to 1,037
+     - Metal2 30.86, Metal3 0.27, Metal4 2.12, Metal5 0.006
      - 0.035 / 0.038
-     - +2.091 / +1.973
+     - +2.122 / +2.006
    * - ``afe3``
-     - 997 to 1,065
-     - Metal2 30.21, Metal3 0.27, Metal4 2.81, Metal5 0.01
-     - 0.036 / 0.038
-     - +2.110 / +1.993
+     - 997 to 1,155
+     - Metal2 31.64, Metal3 0.27, Metal4 1.41
+     - 0.035 / 0.038
+     - +2.098 / +1.982
 
 Double-width trunks on the upper tracks
 ---------------------------------------
 
-Every clock trunk carries the trunk rule at both levels and no overflow was
-found, but the pin-access stubs below Metal4 stay open.
+Every clock trunk carries the trunk rule at both levels. Since release 1.1
+the trunk stage routes the trunks alone on Metal4 and Metal5 after the ECO,
+and every pin below Metal4 is reached by a via stack, so no trunk wire below
+Metal4 lies more than 3 um from a pin. The stage changes wiring, vias and the
+partition's ``clk`` pin shape only (``make metal-only-LEVEL``). Global route
+figures are those of the level's global routing, ahead of the ECO and the
+trunk stage.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - Figure
-     - Top (final run (f7f8171))
-     - Partition (final run (f7f8171))
+     - Top (release 1.1 run (a79fda1))
+     - Partition (release 1.1 run (a79fda1))
    * - Trunk nets with ``CLOCK_TRUNK``
      - 302 of 302
      - 897 of 897
    * - Trunk wire at 0.4 um, Metal4 / Metal5
-     - 22.9 mm / 32.8 mm
-     - 39.8 mm / 36.6 mm
-   * - Metal2 and Metal3 stubs over 3 um from a pin
-     - 137 on 89 nets (0.8 mm)
-     - 882 on 458 nets (5.3 mm)
+     - 24.3 mm / 33.9 mm
+     - 43.5 mm / 40.6 mm
+   * - Metal1 to Metal3 wire over 3 um from a pin
+     - none
+     - none
    * - Global route usage, Metal4 / Metal5
-     - 3.85% / 3.90%
+     - 3.95% / 3.88%
      - 42.63% / 17.27%
    * - Global route overflow, all layers
-     - 0 (7.16% usage)
+     - 0 (7.15% usage)
      - 0 (38.36% usage)
 
-At the top the sample buses hold 38.0 mm of Metal4 and the trunks 22.9 mm,
-out of 218.2 mm of Metal4 in all (final run (f7f8171)). Global routing ended
-without error at both levels, and each was followed by its timing repair. The
-partition's gated trees had once overflowed the core centre under the trunk
-rule (usage 214 against 22 tracks, recorded with rx-gate-split), and the clock
-gate clones that the flow makes since rx-route-3 keep them free of overflow.
+In release 1.0 the Metal2 and Metal3 segments of trunk nets more than 3 um
+from a pin were 137 on 89 nets at the top and 882 on 458 nets in the
+partition. At the top the sample buses hold 39.8 mm of Metal4 and the trunks
+24.3 mm, out of 225.6 mm of Metal4 in all (release 1.1 run (a79fda1)). Global
+routing ended without error at both levels, and each was followed by its
+timing repair. The partition's gated trees had once overflowed the core
+centre under the trunk rule (usage 214 against 22 tracks, recorded with
+rx-gate-split), and the clock gate clones that the flow makes since
+rx-route-3 keep them free of overflow.
 
 The 12-cycle path at the aged corner
 ------------------------------------
 
 The path from the last sample word to ``rng_valid`` takes 10 cycles in every
-testbench run (final run (f7f8171)). Its stages close at aged in both levels,
-with 0.096 ns left into ``u_timestamp`` and 0.152 ns in the combiner. The
-top's worst aged setup (+0.053 ns, final run (f7f8171)) lies in the
-scheduler, outside this path.
+testbench run (release 1.1 run (a79fda1)). Its stages close at aged in both
+levels, with 0.287 ns left into ``u_timestamp`` and 0.148 ns in the combiner.
+The combiner's stage, from ``u_scheduler.run_mask[0]`` into
+``combined_negative``, is the top's worst aged setup path (release 1.1 run
+(a79fda1)).
 
 .. list-table::
    :header-rows: 1
@@ -660,52 +681,67 @@ scheduler, outside this path.
      - Setup slack, aged (ns)
      - Run
    * - Anywhere in the partition, worst (at aged
-       ``u_window.preamble_claim`` into ``u_profile.fetch_data[17]``)
-     - +0.895
-     - +0.359
-     - final run (f7f8171)
+       ``u_window.preamble_claim`` into ``u_profile.fetch_data[4]``)
+     - +0.884
+     - +0.314
+     - release 1.1 run (a79fda1)
    * - Partition flops to the ``res_*`` and ``fp_*`` pins, against 3.57 ns
        (``fp_valid``)
-     - +2.461
-     - +2.379
-     - final run (f7f8171)
+     - +2.518
+     - +2.442
+     - release 1.1 run (a79fda1)
    * - ``u_rx0`` to ``u_rx3`` pins into the combiner's input registers
-     - +3.246, +4.196, +2.977, +2.417
-     - +2.915, +3.958, +2.623, +2.006
-     - final run (f7f8171)
-   * - Into ``u_combiner`` (``path_found[0]`` to ``combined_negative``)
-     - +0.766
-     - +0.152
-     - final run (f7f8171)
+     - +3.362, +4.614, +3.667, +2.692
+     - +3.051, +4.422, +3.385, +2.314
+     - release 1.1 run (a79fda1)
+   * - Into ``u_combiner`` (``u_scheduler.run_mask[0]`` to
+       ``combined_negative``)
+     - +0.764
+     - +0.148
+     - release 1.1 run (a79fda1)
    * - Into ``u_edlc`` (``combined_fail``)
-     - +1.175
-     - +0.619
-     - final run (f7f8171)
+     - +0.952
+     - +0.368
+     - release 1.1 run (a79fda1)
    * - Into ``u_verifier``
-     - +1.821
-     - +1.302
-     - final run (f7f8171)
+     - +1.739
+     - +1.211
+     - release 1.1 run (a79fda1)
    * - Into ``u_timestamp`` (``rng_timestamp[33]``)
-     - +0.722
-     - +0.096
-     - final run (f7f8171)
+     - +0.884
+     - +0.287
+     - release 1.1 run (a79fda1)
 
 The partition figures are from its sign-off reports. The top's are from
-OpenROAD on the final run (f7f8171) sign-off database and SPEF with sign-off's
-libraries and the ``func`` constraints, which give the same worst slacks as
-sign-off at every corner (+0.053 ns setup at aged, +0.069 ns hold at fast).
+OpenROAD on the release 1.1 run (a79fda1) sign-off database and SPEF with
+sign-off's libraries and the ``func`` constraints, which give the same worst
+slacks as sign-off at every corner (+0.148 ns setup at aged, +0.062 ns hold
+at fast).
 
 
 Open items
 ==========
 
-Both levels are SIGNOFF PASS in the final run (f7f8171), the partition with 28
-checks passing and the top with 29, and ``signoff run --release`` on the same
-databases passed at both levels. ``make -j2 signoff`` ran end to end in one
-invocation and ended with status 2, because the project's own trunk report
-fails at both levels. Every other own check passed, flat timing across both
-levels among them (+0.053 ns setup at aged, +0.059 ns hold at fast).
+Both levels are SIGNOFF PASS in the release 1.1 run (a79fda1), each with 29
+checks passing, and ``signoff run --release`` on the same databases passed
+at both levels (29 checks in the partition, 30 at the top). ``make -j2
+signoff`` ran end to end in one invocation and ended with status 0: every
+own check passed, the trunk report and the metal-only check at both levels
+and flat timing across both levels among them (+0.030 ns setup at aged,
++0.051 ns hold at fast).
 
-- Metal2 and Metal3 segments of trunk nets lie more than 3 um from the net's
-  pins, 137 on 89 nets at the top and 882 on 458 nets in the partition
-  (final run (f7f8171)).
+- Flat timing across both levels leaves +0.030 ns of setup at aged on the
+  ``ks_valid`` input into ``u_ks_buffer.ks_ready``, the least margin of any
+  timing check in the run; the top's sign-off gives the same path +0.200 ns
+  (its aged setup report). The SDC counts every port budget from the
+  register nearest the mean clock arrival (``at_mean_arrival`` of the
+  sign-off tool's SDC helpers). In sign-off, which reads the top with its
+  partitions and SRAMs as hard blocks, that mean is over the top's own
+  registers, as the Clocks table gives it. The flat session runs in OpenSTA
+  without a database, where the helper finds no hard blocks to leave out, so
+  the mean also takes in the partitions' registers. A session like the flat
+  one at aged on the run's netlists and SPEFs found a mean of 2.718 ns there
+  and took ``u_rx1/u_profile.lane_lower[51]`` as the reference, against
+  2.556 ns and a register of ``u_edlc`` in sign-off, so the input budgets
+  start 0.170 ns later (the external delay ends at 6.454 ns against 6.284).
+  The budgets in these notes are those of sign-off.

@@ -1,14 +1,18 @@
 Release 1.1 run
 ===============
 
-Release 1.1 is the second run of the trunk stage, one ``make -j2 signoff`` in a fresh clone
-with ``build/`` linked to an empty folder, started at 02:36 at commit ac6e4e8. The partition
-went through its flow, ECO, trunk stage and sign-off at that commit (SIGNOFF PASS, and PASS
-at ``--release``). The top's ECO then stopped on RSZ-0074 in its second round (item 12 of
-runs/trunk_layers.rst), and ``make`` exited 2 at 04:24. The same checkout was brought to
-a7330ea, which changes the ECO only, and ``make -j2 signoff`` went on from the top's ECO at
-04:48. At 04:57 the checkout took 39145d3 as well, which only clears the top's rows in
-runs/signoff.csv so that the top's sign-off records them. Every later figure is from that continuation. The first run (224a600) follows below.
+Release 1.1 is one ``make -j2 signoff`` in a fresh clone of commit a79fda1 with ``build/``
+linked to an empty folder, started at 06:43 and ended at 09:34 with exit status 0, in one
+invocation from synthesis to the last own check. On its databases, ``signoff run --release``
+ran at each level once that level's sign-off in the run had ended, and after the run
+``make handoff``, ``make handoff-readback``, ``make timing-reports``, ``make
+integration-figures`` and ``signoff run --record`` at both levels.
+
+The run gave the same figures as the second run (below) wherever both were read: the
+netlists after the trunk stage are the same files at both levels (equal checksums of
+``6_final.v``), the layout pictures are the same bytes, and ``make integration-figures``
+printed the same text from both build folders but for the record check's count (N/A in the
+second run, where the top's rows were written). Only run times differ.
 
 Changes from the first run
 --------------------------
@@ -28,8 +32,8 @@ but the partition's views had changed with its trunk stage, and the top was buil
 them. The ECO's upsizing
 gave 27 cells on paths under 0.15 ns the next drive strength, and its extraction after
 rerouting read +0.180 ns at aged, as estimated before rerouting, so no second round ran.
-The partition's ECO ran at ac6e4e8, before that change. Its closest path (+0.346 ns at
-aged) lies above 0.15 ns at every corner, so the change would select no cell there.
+In the partition the upsizing selected no cell in either round (FLW-0817), since its
+closest path (+0.345 ns at aged) lies above 0.15 ns at every corner.
 
 Trunk stage
 -----------
@@ -41,14 +45,14 @@ Trunk stage
      - lrp_rx
      - lrp_top
    * - Trunks alone on Metal4 and Metal5
-     - 897 trunk nets, 9,576 of 22,379 nets set aside, clean in 254 s; ``clk`` moved
+     - 897 trunk nets, 9,576 of 22,379 nets set aside, clean in 216 s; ``clk`` moved
        from Metal2 to Metal4
-     - 302 trunk nets, 5,502 of 22,103 nets set aside, clean in 40 s; the stubs onto
+     - 302 trunk nets, 5,502 of 22,103 nets set aside, clean in 29 s; the stubs onto
        ``u_rx0``, ``u_rx2`` and ``u_rx3`` ``clk`` moved onto the pins' centre lines, all four
        widened
    * - Every other net routed again on its saved guides
-     - 9,612 markers to none in 640 s
-     - 6,626 markers to none in 264 s
+     - 9,612 markers to none in 489 s
+     - 6,626 markers to none in 208 s
    * - Slew round
      - no net over the limit
      - no net over the limit
@@ -117,14 +121,16 @@ Trunk report and metal-only check
            nets with a changed wire 5688 of 22405 routed  METAL ONLY PASS
 
 The stage is metal-only at both levels. It changed the wires of 10,294 partition and 5,688
-top nets, against 15,875 and 12,397 in the first run.
+top nets, as in the second run, against 15,875 and 12,397 in the first.
 
 Sign-off
 --------
 
-``signoff run`` in ``tests/signoff.sh`` recorded the top's rows into runs/signoff.csv (cleared
-before the continuation). The partition's rows stand from the first run, and its ``record``
-check compared them (17 of 17 within bounds).
+``signoff run`` in ``tests/signoff.sh`` compared both levels with their rows in
+runs/signoff.csv (``record``, 17 of 17 within bounds at each level): the top's rows were
+written by the second run, the partition's by the first. After the run, ``signoff run
+--record`` at both levels on the run's databases wrote the rows anew (runs/signoff.csv,
+runs/release_1_1_record_rx_signoff.txt and runs/release_1_1_record_top_signoff.txt).
 
 .. list-table::
    :header-rows: 1
@@ -139,17 +145,17 @@ check compared them (17 of 17 within bounds).
      - +0.314 ns
      - +0.046 ns
    * - lrp_top
-     - SIGNOFF PASS, 29 checks passing (runs/release_1_1_top_signoff.txt); ``--release``
+     - SIGNOFF PASS, 30 checks passing (runs/release_1_1_top_signoff.txt); ``--release``
        SIGNOFF PASS, 30 checks passing (runs/release_1_1_release_top_signoff.txt)
      - +0.148 ns
      - +0.062 ns
 
-The top's DRC took 3,197 s of its run, and its LVS 954 s.
+The top's DRC took 2,875 s of its sign-off in the run, and its LVS 757 s.
 
 Own checks
 ----------
 
-Every step of ``tests/signoff.sh`` passed and ``make -j2 signoff`` exited 0 at 06:14::
+Every step of ``tests/signoff.sh`` passed and ``make -j2 signoff`` exited 0 at 09:34::
 
    PASS clock_roots_lrp_rx, clock_roots_lrp_top, flat_checks, hier_check_tests, ir_sum,
         metal_only_lrp_rx, metal_only_lrp_top, scan_shift_lrp_rx (4 chains),
@@ -191,7 +197,29 @@ Hand-off and timing reports
 On the run's databases after ``make`` ended: ``make handoff`` passed its checks (exit 0),
 ``make handoff-readback`` passed all 18 sessions (the top's views with no clock tree paths,
 all 70 supply pin shapes of its abstract free of obstruction), and ``make timing-reports``
-wrote its summary and exited 0, with flat timing passing at every mode and corner.
+wrote its summary (runs/release_1_1_timing_summary.rst) and exited 0, with flat timing
+passing at every mode and corner. The
+layout pictures runs/pictures/lrp_rx_release_1_1.png and lrp_top_release_1_1.png are drawn
+from the trunk stage's databases of the run (``flow/scripts/layout_boxes.tcl`` and
+``flow/scripts/layout_picture.py``).
+
+
+Second run (ac6e4e8, continued at a7330ea)
+------------------------------------------
+
+The second run was one ``make -j2 signoff`` in a fresh clone with ``build/`` linked to an
+empty folder, started at 02:36 at commit ac6e4e8. The partition went through its flow, ECO,
+trunk stage and sign-off at that commit (SIGNOFF PASS, and PASS at ``--release``). The top's
+ECO then stopped on RSZ-0074 in its second round (item 12 of runs/trunk_layers.rst), and
+``make`` exited 2 at 04:24. The same checkout was brought to a7330ea, which changes the ECO
+only, and ``make -j2 signoff`` went on from the top's ECO at 04:48 and exited 0 at 06:14. At
+04:57 the checkout took 39145d3 as well, which only clears the top's rows in runs/signoff.csv
+so that the top's sign-off records them. Its sign-off excerpts are
+runs/release_1_1_second_rx_signoff.txt, runs/release_1_1_second_top_signoff.txt (29 checks
+passing each, the top's record written, not compared),
+runs/release_1_1_second_release_rx_signoff.txt and
+runs/release_1_1_second_release_top_signoff.txt (29 and 30 checks passing at
+``--release``). The release run above repeats it in one invocation of one commit.
 
 
 

@@ -7,30 +7,32 @@ pulses, combines the four antennas, checks the commitment prefix against the key
 early-detect/late-commit test and releases one gated timestamp per frame. It holds 11 SRAMs in all
 and is built for AEC-Q100 Grade 1 on IHP SG13G2 at 140 MHz with OpenROAD-flow-scripts.
 
-![lrp_top after routing](runs/pictures/lrp_top_route.png)
+![lrp_top after the trunk stage](runs/pictures/lrp_top_release_1_1.png)
 
-*lrp_top after routing and the ECO stage, from the release 1.0 run (runs/final_run.rst, commit
-f7f8171): the four partitions along the north edge as macros, the log and capture SRAMs at the
-west end by the ring pins, the keystream SRAM by its pins, the sample buses running north from
-the south edge. The release 1.1 run's layouts differ in wiring and in the cells that its ECO
-upsized (runs/pictures/lrp_top_release_1_1.png, runs/pictures/lrp_rx_release_1_1.png).*
+*lrp_top after routing, the ECO and the trunk stage, from the release 1.1 run
+(runs/release_1_1.rst, commit a79fda1), standard cells in blue, macros outlined, pins in red:
+the four partitions along the north edge, the log and capture SRAMs at the west end by the
+ring pins, the keystream SRAM by its pins, and each sample bus's row of repeaters below its
+partition. The partition of the same run is
+runs/pictures/lrp_rx_release_1_1.png; release 1.0's top is runs/pictures/lrp_top_route.png.*
 
-Release 1.1 puts the clock trunks on Metal4 and Metal5 by a trunk stage after the ECO. Its `make -j2 signoff` in a clean checkout gave SIGNOFF PASS at both levels,
-with the trunk report and the metal-only check passing at both and every own check passing.
-The top's part of that run went on at a later commit after a fix to the ECO (Release 1.1,
-below). Release 1.0 (f7f8171) stays buildable.
+Release 1.1 puts the clock trunks on Metal4 and Metal5 by a trunk stage after the ECO. One
+`make -j2 signoff` of commit a79fda1 in a clean checkout with an empty `build/` gave SIGNOFF
+PASS at both levels, with the trunk report and the metal-only check passing at both and every
+own check passing (Release 1.1, below). Release 1.0 (f7f8171) stays buildable.
 
 ## Release 1.1
 
-Release 1.1 is the run of runs/release_1_1.rst, one `make -j2 signoff` in a fresh clone with
-`build/` linked to an empty folder. The partition went through at commit ac6e4e8. The top's
-ECO stopped there on a resizer error, and the same checkout went on from the top's ECO at
-commit a7330ea, which changes the ECO only.
+Release 1.1 is the run of runs/release_1_1.rst: one `make -j2 signoff` in a fresh clone of
+commit a79fda1 with `build/` linked to an empty folder, in one invocation (2 h 51 min on 15
+cores, exit 0), then `signoff run --release` at both levels, `make handoff`, `make
+handoff-readback` (18 of 18 sessions passing), `make timing-reports` and `signoff run
+--record` on its databases.
 
 | Level | `signoff run` in `make -j2 signoff` | `signoff run --release` |
 |---|---|---|
 | lrp_rx | SIGNOFF PASS, 29 checks passing (runs/release_1_1_rx_signoff.txt) | SIGNOFF PASS, 29 checks passing (runs/release_1_1_release_rx_signoff.txt) |
-| lrp_top | SIGNOFF PASS, 29 checks passing (runs/release_1_1_top_signoff.txt) | SIGNOFF PASS, 30 checks passing (runs/release_1_1_release_top_signoff.txt) |
+| lrp_top | SIGNOFF PASS, 30 checks passing (runs/release_1_1_top_signoff.txt) | SIGNOFF PASS, 30 checks passing (runs/release_1_1_release_top_signoff.txt) |
 
 What changed from 1.0:
 
@@ -54,7 +56,9 @@ What changed from 1.0:
 - `make signoff` checks its tools, the kit and its Python modules first (`make prerequisites`).
 
 A first run at 224a600 signed off the partition but failed the top on aged setup (-0.093 ns)
-and five Metal4 shorts at the widened stubs (runs/release_1_1.rst, First run).
+and five Metal4 shorts at the widened stubs (runs/release_1_1.rst, First run). A second run
+went through the partition at ac6e4e8 and the top, after a fix to the ECO, at a7330ea, with
+the same figures as the release run (runs/release_1_1.rst, Second run).
 
 To rebuild release 1.0: clone the repository, `git checkout f7f8171`, link `build/` to an empty
 folder and run `make -j2 signoff` (about 2.5 hours on 15 cores).
@@ -82,8 +86,8 @@ views have the two faults that release 1.1 corrects in the views' generator.
 
 ## Targets and measured results
 
-Release 1.1 run (runs/release_1_1.rst; partition at ac6e4e8, top at a7330ea), the figures
-that the trunk stage and the ECO moved, by `signoff run` unless a row names another source:
+Release 1.1 run (runs/release_1_1.rst, commit a79fda1), the figures that the trunk stage and
+the ECO moved, by `signoff run` unless a row names another source:
 
 | Target | Specification | Measured |
 |---|---|---|
@@ -153,28 +157,28 @@ unchanged.
 - Release 1.0: SIGNOFF PASS at both levels in one `make -j2 signoff` from a clean checkout of
   f7f8171, and at both levels' `signoff run --release`.
 - Setup and hold at every corner, data-net and clock slew, the clock skew through the hierarchy
-  (0.502 ns at aged against 0.7) and flat timing across both levels.
+  (0.527 ns at aged against 0.7 in the release 1.1 run) and flat timing across both levels.
 - `make signoff` (`tests/signoff.sh`): `signoff run` at both levels, then the scan shift, the
   four-state reset check, the clock-root check, flat timing, skew through the hierarchy and clock
   slew (`make flat-checks`), the trunk report, TopMetal2 spacing and the IR-drop sum. Each own check
   has self-tests that see it fail on bad inputs.
 - Hand-off views with a read-back of each (`make handoff`, `make handoff-readback`) and timing
-  reports at every level, mode and corner (`make timing-reports`), from the final run.
+  reports at every level, mode and corner (`make timing-reports`), from the release 1.1 run.
 - Release 1.1: the trunk stage in the chain of both levels, the trunk report passing at both
   levels (no trunk wire below Metal4 or at single width), the metal-only check in `make
-  signoff` (passing at both levels), both levels signed off with it (SIGNOFF PASS in the
-  release run, and PASS at `--release`), the ECO's upsizing ahead of its resizer, the top's
+  signoff` (passing at both levels), both levels signed off with it (SIGNOFF PASS in one
+  `make -j2 signoff` of a79fda1 from an empty `build/`, and PASS at `--release`), the ECO's upsizing ahead of its resizer, the top's
   hand-off Liberty without clock tree paths and its abstract with a TopMetal2 lane along every
   supply strap (both in the read-back), the grade check on every constraint, capacitance, limit
-  and power value, and the prerequisite check at the start of `make signoff`.
+  and power value, the prerequisite check at the start of `make signoff`, and the
+  integration notes (doc/integration.rst) with the release 1.1 run's figures.
 
 ## What is open
 
-- The release run was not one run of one commit: the partition went through at ac6e4e8, and
-  the top from its ECO on at a7330ea after the first attempt stopped on RSZ-0074 in the ECO's
-  second round (runs/release_1_1.rst). A run of the final commit from an empty `build/` has
-  not been made.
-- The integration notes' clock and timing figures are those of the release 1.0 run.
+- Flat timing across both levels leaves +0.030 ns of setup at aged on the `ks_valid` input,
+  against +0.200 ns for the same path in the top's sign-off: the flat session counts the input
+  budgets from the mean clock arrival over the registers of both levels, sign-off over the
+  top's own (doc/integration.rst, Open items).
 - Mutant survivors are listed in runs/ci_mutants.rst; the top has 14,733 cells against an
   estimate of 12,500.
 
