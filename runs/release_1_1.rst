@@ -130,7 +130,10 @@ Sign-off
 runs/signoff.csv (``record``, 17 of 17 within bounds at each level): the top's rows were
 written by the second run, the partition's by the first. After the run, ``signoff run
 --record`` at both levels on the run's databases wrote the rows anew (runs/signoff.csv,
-runs/release_1_1_record_rx_signoff.txt and runs/release_1_1_record_top_signoff.txt).
+runs/release_1_1_record_rx_signoff.txt and runs/release_1_1_record_top_signoff.txt, SIGNOFF
+PASS with 28 and 29 checks passing and the record written, not compared). The partition's
+rows moved to this run's figures (aged setup +0.314 ns, hold +0.046 ns); the top's rows came
+out as they were.
 
 .. list-table::
    :header-rows: 1

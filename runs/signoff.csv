@@ -1,19 +1,19 @@
 name,figure,value
 lrp_rx,bench_sample_words_per_cycle,4
 lrp_rx,bench_timestamp_latency_cycles,10
-lrp_rx,cell_area_um2,534497
+lrp_rx,cell_area_um2,534491
 lrp_rx,core_area_um2,1.00529e+06
 lrp_rx,die_area_um2,1.04865e+06
 lrp_rx,excepted_endpoints,9322
 lrp_rx,exceptions,6
-lrp_rx,hold_slack_ns,0.052321
+lrp_rx,hold_slack_ns,0.045612
 lrp_rx,max_delays_ns,47.14
 lrp_rx,period_ns,7.14
-lrp_rx,power_mw,35.3408
-lrp_rx,setup_slack_ns,0.424988
+lrp_rx,power_mw,35.3313
+lrp_rx,setup_slack_ns,0.314007
 lrp_rx,synth_cells,17797
 lrp_rx,timed_endpoints,28995
-lrp_rx,wire_length_um,1.52642e+06
+lrp_rx,wire_length_um,1.53386e+06
 lrp_top,bench_sample_words_per_cycle,4
 lrp_top,bench_timestamp_latency_cycles,10
 lrp_top,cell_area_um2,364263
