@@ -165,7 +165,8 @@ Every step of ``tests/signoff.sh`` passed and ``make -j2 signoff`` exited 0 at 0
         scan_shift_lrp_top (20 chains), signoff_lrp_rx, signoff_lrp_top, tm2_spacing,
         trunk_report_lrp_rx, trunk_report_lrp_top, xcheck
 
-Flat figures (``make flat-checks``):
+Flat figures (``make flat-checks``), with release 1.0's (runs/final_flat.txt and
+runs/final_run.rst, f7f8171) before each arrow:
 
 .. list-table::
    :header-rows: 1
@@ -175,24 +176,30 @@ Flat figures (``make flat-checks``):
      - Hold
      - Skew of ``clk`` through the hierarchy
    * - slow
-     - +0.303 ns
-     - +0.242 ns
-     - 0.480 ns
+     - +0.350 -> +0.303 ns
+     - +0.238 -> +0.242 ns
+     - 0.457 -> 0.480 ns
    * - aged
-     - +0.030 ns
-     - +0.242 ns
-     - 0.527 ns
+     - +0.053 -> +0.030 ns
+     - +0.239 -> +0.242 ns
+     - 0.502 -> 0.527 ns
    * - typical
-     - +1.441 ns
-     - +0.119 ns
-     - 0.301 ns
+     - +1.479 -> +1.441 ns
+     - +0.135 -> +0.119 ns
+     - 0.294 -> 0.301 ns
    * - fast
-     - +2.120 ns
-     - +0.051 ns
-     - 0.186 ns
+     - +2.123 -> +2.120 ns
+     - +0.059 -> +0.051 ns
+     - 0.186 -> 0.186 ns
 
-The flat aged setup path runs from the port ``ks_valid`` to ``u_ks_buffer.ks_ready``. Clock slew at every tree pin is 0.241 ns at worst (aged,
-``u_rx0/clkbuf_0_u_profile.g_position[1].g_bank[5].bank_clk_clone5/A``).
+The flat aged setup path runs from the port ``ks_valid`` to ``u_ks_buffer.ks_ready`` (in
+1.0 from ``u_scheduler.timer[0]`` to ``timer[36]``); the flat session counts input budgets later than sign-off
+does (doc/design_review.rst, H10), and the top's sign-off reads the path at +0.200 ns.
+Clock slew at every tree pin is 0.241 ns at worst (aged,
+``u_rx0/clkbuf_0_u_profile.g_position[1].g_bank[5].bank_clk_clone5/A``), against 0.248 ns
+in 1.0. Skew rose by up to 0.025 ns and stays under the 0.7 ns limit at every corner. The
+levels' own setup at aged moved from +0.359 to +0.314 ns in the partition and from +0.053 to
++0.148 ns at the top; the trunk stage's share is in its extraction table above.
 
 Hand-off and timing reports
 ---------------------------
