@@ -15,10 +15,10 @@ chip must provide around the block.
 Figures are taken from the release 1.1 run (a79fda1, ``runs/release_1_1.rst``),
 one ``make -j2 signoff`` in a clean clone of commit a79fda1 with ``build/``
 linked to an empty folder, followed there by ``make handoff``, and each names
-its run. The run builds the die and core given above. ``doc/integration_figures.py`` prints every run figure of
-these notes from that run's build folder, each with the report or database it
-comes from (``make integration-figures`` writes
-``build/integration_figures.txt``).
+its run. The run builds the die and core given above.
+``doc/integration_figures.py`` prints every run figure of these notes from
+that run's build folder, each with the report or database it comes from
+(``make integration-figures`` writes ``build/integration_figures.txt``).
 
 
 Pins
@@ -445,9 +445,10 @@ each supply strap. A lane runs from the west to the east die edge and is 2 um
 (the layer's spacing) wider than its strap on both sides, so the chip's
 TopMetal2 can reach every strap at both ends, in line with it. This leaves
 1.0 um of obstruction between the two straps of a pair and 41.4 um between
-pairs (release 1.1 run (a79fda1) abstract). ``flow/scripts/handoff_lef.tcl`` cuts the lanes out of the
-obstruction that ``write_abstract_lef`` writes, and stops if any layout shape
-other than the straps' own metal lies in a lane. ``make handoff-readback``
+pairs (release 1.1 run (a79fda1) abstract).
+``flow/scripts/handoff_lef.tcl`` cuts the lanes out of the obstruction that
+``write_abstract_lef`` writes, and stops if any layout shape other than the
+straps' own metal lies in a lane. ``make handoff-readback``
 checks every ``VDD`` and ``VSS`` shape of the abstract the same way: the shape,
 stretched along its length to both die edges and widened by its layer's
 spacing on both sides, must share no area with an obstruction on its layer.
