@@ -78,6 +78,28 @@ timing-reports:
 test-timing-summary:
 	$(PYTHON) -m pytest -q tests/test_timing_summary.py
 
+# CLOCK TREE REPORTS
+# Tree cells by master, register insertion and skew, and the worst clock slew at register
+# clock pins and at every other tree pin, for each level and corner of the routed databases
+# with sign-off's parasitics.
+TREE_OUT ?= build/tree_reports
+TREE_CAP_SCALE = 1.0
+
+.PHONY: tree-reports
+tree-reports:
+	status=0; \
+	$(foreach level,$(REPORT_LEVELS),$(foreach corner,$(REPORT_CORNERS),\
+	  mkdir -p $(TREE_OUT)/$(level); \
+	  TREE_LIBS="$(abspath $($(call report_prefix,$(level))_REPORT_LIBS_$(corner)))" \
+	    TREE_DB=$(abspath $($(call report_prefix,$(level))_REPORT_DB)) \
+	    TREE_SPEF=$(abspath $($(call report_prefix,$(level))_REPORT_SPEF_$(corner))) \
+	    TREE_SDC=constraints/$(level).func.sdc TREE_CORNER=$(corner) \
+	    TREE_OUT=$(TREE_OUT)/$(level)/$(corner).txt \
+	    $(OPENROAD) -no_init -no_splash -exit -threads $(REPORT_THREADS) flow/scripts/tree_report.tcl \
+	    > $(TREE_OUT)/$(level)/$(corner).log 2>&1 || { tail -5 $(TREE_OUT)/$(level)/$(corner).log; status=1; }; \
+	  cat $(TREE_OUT)/$(level)/$(corner).txt || status=1;)) \
+	exit $$status
+
 # HAND-OFF READ-BACK
 # Each level's hand-off views are read back as an integrator reads them: the LEF and every
 # Liberty in OpenROAD, then the netlist with each corner's SPEF and each mode's SDC in OpenSTA.

@@ -89,6 +89,12 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/gate_split.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 100
+# Leaf buffers are sg13g2_buf_4 and every upper stage an sg13g2_buf_8. Left to itself the
+# tree builder took sg13g2_buf_16 for all 1,551 buffers, which drew 17.6 of the partition's
+# 35.3 mW. A leaf of eight register clock pins reaches 65 ps at typical on sg13g2_buf_4
+# against the 150 ps limit, and sg13g2_buf_2 reached 223 ps. Upper stages of sg13g2_buf_4
+# doubled the skew, so they stay at sg13g2_buf_8 (runs/power_1_2.rst, tree trials). Dummy
+# loads only balanced branches that the buffer sizes already balance, so none are inserted.
 # The tree is built without the tool's own root rule and gets the derived trunk rule once
 # timing is repaired, because repair_timing can stop on rule-carrying clock nets (ODB-0445).
 # CTS_ARGS replaces the three settings above, so they are repeated as flags.
@@ -96,6 +102,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
                   -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                  -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_8 \
+                  -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load \
                   -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
