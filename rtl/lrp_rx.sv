@@ -204,6 +204,7 @@ module lrp_rx #(
   ) u_first_path (
     .clk              (clk),
     .rst_n            (rst_sync_n),
+    .scan_en          (scan_en),
     .frame_start      (frame_start),
     .fp_margin        (fp_margin),
     .group_valid      (group_valid),
@@ -225,6 +226,7 @@ module lrp_rx #(
   ) u_demod (
     .clk               (clk),
     .rst_n             (rst_sync_n),
+    .scan_en           (scan_en),
     .frame_start       (frame_start),
     .late_offset       (late_offset),
     .fp_valid          (fp_valid),
@@ -255,6 +257,7 @@ module lrp_rx #(
   rx_segment u_segment (
     .clk               (clk),
     .rst_n             (rst_sync_n),
+    .scan_en           (scan_en),
     .frame_start       (frame_start),
     .record_done       (record_done),
     .record_pos        (record_pos),

@@ -356,6 +356,7 @@ module lrp_top #(
   ) u_scheduler (
     .clk                  (clk),
     .rst_n                (rst_main_n),
+    .scan_en              (scan_en),
     .arm_event            (arm_event),
     .arm_start            (held_start),
     .arm_pri              (held_pri),
@@ -409,6 +410,7 @@ module lrp_top #(
   top_ks_buffer u_ks_buffer (
     .clk            (clk),
     .rst_n          (rst_main_n),
+    .scan_en        (scan_en),
     .ring_ready     (ring_ready),
     .ks_data        (ks_data),
     .ks_valid       (ks_valid),
@@ -535,6 +537,7 @@ module lrp_top #(
   ) u_profile_capture (
     .clk             (clk),
     .rst_n           (rst_main_n),
+    .scan_en         (scan_en),
     .ring_ready      (ring_ready),
     .path_valid      (path_valid),
     .path_found      (path_found),

@@ -4,6 +4,7 @@ module rx_demod #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         frame_start,
   input  logic [3:0]   late_offset,
 
@@ -47,6 +48,9 @@ module rx_demod #(
   logic [7:0] rotated [8];
   logic       capture [2];
   logic       byte_hit [16];
+  logic       record_hit;
+  logic       record_pos0_clk;
+  logic       record_pos1_clk;
 
   logic [6:0] late_bin;
   logic [3:0] late_group;
@@ -93,16 +97,43 @@ module rx_demod #(
   end
 
   // RECORD CAPTURE
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each record is clocked only for the groups that hold its bins, so it does not burn clock power
+  // through the rest of the window. The byte selects stay inside because a group fills only part
+  // of the record.
+  assign record_hit = group_hit[0] || group_hit[1] || group_hit[2];
+
+  lib_clock_gate u_record_pos0_gate (
+    .clk       (clk),
+    .enable    (capture[0] && record_hit),
+    .scan_en   (scan_en),
+    .gated_clk (record_pos0_clk)
+  );
+
+  lib_clock_gate u_record_pos1_gate (
+    .clk       (clk),
+    .enable    (capture[1] && record_hit),
+    .scan_en   (scan_en),
+    .gated_clk (record_pos1_clk)
+  );
+
+  always_ff @(posedge record_pos0_clk or negedge rst_n) begin
     if (!rst_n) begin
       record_pos0 <= '0;
+    end else begin
+      for (int index = 0; index < 16; index++) begin
+        if (byte_hit[index]) begin
+          record_pos0[8*index +: 8] <= rotated[index % 8];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge record_pos1_clk or negedge rst_n) begin
+    if (!rst_n) begin
       record_pos1 <= '0;
     end else begin
       for (int index = 0; index < 16; index++) begin
-        if (capture[0] && byte_hit[index]) begin
-          record_pos0[8*index +: 8] <= rotated[index % 8];
-        end
-        if (capture[1] && byte_hit[index]) begin
+        if (byte_hit[index]) begin
           record_pos1[8*index +: 8] <= rotated[index % 8];
         end
       end

@@ -4,6 +4,7 @@ module rx_first_path #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  frame_start,
   input  logic [15:0]           fp_margin,
 
@@ -43,10 +44,12 @@ module rx_first_path #(
   logic        data_last;
   logic [3:0]  data_group;
   logic [15:0] data_bins [8];
+  logic        data_bins_clk;
 
   logic        half_valid;
   logic        half_first;
   logic [15:0] half_max [2];
+  logic        half_max_clk;
   logic [3:0]  lane_wins [2];   // first lane of a half holding its maximum
   logic [15:0] half_pick [2];
   logic        upper_half;
@@ -125,15 +128,29 @@ module rx_first_path #(
       data_compare <= 1'b0;
       data_last <= 1'b0;
       data_group <= '0;
-      for (int lane = 0; lane < 8; lane++) begin
-        data_bins[lane] <= '0;
-      end
     end else begin
       data_noise <= busy && noise_read;
       data_first <= busy && step == 5'd0;
       data_compare <= busy && step >= COMPARE_FIRST;
       data_last <= busy && step == LAST_STEP;
       data_group <= search_group;
+    end
+  end
+
+  // Every data flag needs busy, so the bins are clocked only during the search.
+  lib_clock_gate u_data_bins_gate (
+    .clk       (clk),
+    .enable    (busy),
+    .scan_en   (scan_en),
+    .gated_clk (data_bins_clk)
+  );
+
+  always_ff @(posedge data_bins_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        data_bins[lane] <= '0;
+      end
+    end else begin
       for (int lane = 0; lane < 8; lane++) begin
         data_bins[lane] <= noise_read ? search_data[128 + 16*lane +: 16] : search_data[16*lane +: 16];
       end
@@ -171,11 +188,25 @@ module rx_first_path #(
     if (!rst_n) begin
       half_valid <= 1'b0;
       half_first <= 1'b0;
-      half_max[0] <= '0;
-      half_max[1] <= '0;
     end else begin
       half_valid <= data_noise;
       half_first <= data_first;
+    end
+  end
+
+  // The maxima are only read while half_valid is set, so they load with it.
+  lib_clock_gate u_half_max_gate (
+    .clk       (clk),
+    .enable    (data_noise),
+    .scan_en   (scan_en),
+    .gated_clk (half_max_clk)
+  );
+
+  always_ff @(posedge half_max_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half_max[0] <= '0;
+      half_max[1] <= '0;
+    end else begin
       half_max[0] <= half_pick[0];
       half_max[1] <= half_pick[1];
     end

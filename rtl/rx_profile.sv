@@ -30,11 +30,13 @@ module rx_profile #(
   logic [255:0] port_data;                // {position 1, position 0} of the selected group
   logic [15:0]  operand [8];
   logic [7:0]   addend [8];
+  logic         operand_clk;
   logic         write_valid;
   logic         write_pos;
   logic [3:0]   write_index;
   logic [8:0]   lane_lower [8];           // carry and lower byte
   logic [7:0]   lane_upper [8];           // upper byte before the carry
+  logic         lane_clk;
   logic         write_select [2][GROUPS];
   logic [15:0]  lane_next [8];
 
@@ -74,40 +76,68 @@ module rx_profile #(
   // NUM_BINS/4 + 8 words apart.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int lane = 0; lane < 8; lane++) begin
-        operand[lane] <= '0;
-        addend[lane] <= '0;
-      end
       write_valid <= 1'b0;
       write_pos <= 1'b0;
       write_index <= '0;
     end else begin
-      for (int lane = 0; lane < 8; lane++) begin
-        operand[lane] <= group_pos ? port_data[128 + 16*lane +: 16] : port_data[16*lane +: 16];
-        addend[lane] <= group_energy[8*lane +: 8];
-      end
       write_valid <= group_preamble;
       write_pos <= group_pos;
       write_index <= group_index;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The operands and lanes are clocked only in the stage that carries a preamble group. A bank
+  // is written only from such a stage, and a clear writes zeros whatever the lanes hold.
+  lib_clock_gate u_operand_gate (
+    .clk       (clk),
+    .enable    (group_preamble),
+    .scan_en   (scan_en),
+    .gated_clk (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        operand[lane] <= '0;
+        addend[lane] <= '0;
+      end
+    end else begin
+      for (int lane = 0; lane < 8; lane++) begin
+        operand[lane] <= group_pos ? port_data[128 + 16*lane +: 16] : port_data[16*lane +: 16];
+        addend[lane] <= group_energy[8*lane +: 8];
+      end
+    end
+  end
+
+  lib_clock_gate u_lane_gate (
+    .clk       (clk),
+    .enable    (write_valid),
+    .scan_en   (scan_en),
+    .gated_clk (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int lane = 0; lane < 8; lane++) begin
         lane_lower[lane] <= '0;
         lane_upper[lane] <= '0;
-      end
-      for (int position = 0; position < 2; position++) begin
-        for (int bank = 0; bank < GROUPS; bank++) begin
-          write_select[position][bank] <= 1'b0;
-        end
       end
     end else begin
       for (int lane = 0; lane < 8; lane++) begin
         lane_lower[lane] <= {1'b0, operand[lane][7:0]} + {1'b0, addend[lane]};
         lane_upper[lane] <= operand[lane][15:8];
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int position = 0; position < 2; position++) begin
+        for (int bank = 0; bank < GROUPS; bank++) begin
+          write_select[position][bank] <= 1'b0;
+        end
+      end
+    end else begin
       for (int position = 0; position < 2; position++) begin
         for (int bank = 0; bank < GROUPS; bank++) begin
           write_select[position][bank] <= write_valid && write_pos == position[0]

@@ -2,6 +2,7 @@
 module rx_segment (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         frame_start,
 
   input  logic         record_done,
@@ -25,6 +26,8 @@ module rx_segment (
   logic [5:0]  pulse;
   logic        active;
   logic [63:0] segment_bits;
+  logic        segment_bits_load;
+  logic        segment_bits_clk;
   logic        segment_done;
   logic        start_readback;   // with the last write of a segment that is not the frame's last
 
@@ -35,12 +38,15 @@ module rx_segment (
   logic [1:0]  ram_read;
   logic [7:0]  ram_addr [2];
   logic [63:0] ram_wdata;
+  logic        ram_wdata_clk;
   logic [63:0] ram_rdata [2];
 
   logic        reading;
   logic        readback_bank;
   logic [7:0]  read_addr;
   logic [63:0] readback_bits;
+  logic        readback_bits_load;
+  logic        readback_bits_clk;
   logic        fetch_valid [4];
   logic [1:0]  fetch_word [4];
   logic        fetch_last [4];
@@ -85,25 +91,42 @@ module rx_segment (
       start_readback <= 1'b0;
       pulse <= '0;
       active <= 1'b0;
-      segment_bits <= '0;
     end else if (frame_start) begin
       write_second <= 1'b0;
       start_readback <= 1'b0;
       pulse <= '0;
       active <= 1'b0;
-      segment_bits <= '0;
     end else begin
       write_second <= record_done;
       start_readback <= record_done && record_pos && record_seg_last && !record_frame_last;
-      if (record_done && record_pos) begin
-        segment_bits <= {record_bit, segment_bits[63:1]};
-      end
       if (write_second && record_pos) begin
         pulse <= pulse + 6'd1;
       end
       if (segment_done) begin
         active <= !active;
       end
+    end
+  end
+
+  // SEGMENT BIT LIST
+  // Clocked only when a pulse ends or a frame starts, so the list does not burn clock power on the
+  // cycles in between.
+  assign segment_bits_load = frame_start || (record_done && record_pos);
+
+  lib_clock_gate u_segment_bits_gate (
+    .clk       (clk),
+    .enable    (segment_bits_load),
+    .scan_en   (scan_en),
+    .gated_clk (segment_bits_clk)
+  );
+
+  always_ff @(posedge segment_bits_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      segment_bits <= '0;
+    end else if (frame_start) begin
+      segment_bits <= '0;
+    end else begin
+      segment_bits <= {record_bit, segment_bits[63:1]};
     end
   end
 
@@ -122,7 +145,6 @@ module rx_segment (
       ram_read <= '0;
       ram_addr[0] <= '0;
       ram_addr[1] <= '0;
-      ram_wdata <= '0;
     end else begin
       ram_enable <= bank_write | bank_read;
       ram_write <= bank_write;
@@ -134,9 +156,21 @@ module rx_segment (
           ram_addr[bank] <= read_addr;
         end
       end
-      if (issue_write) begin
-        ram_wdata <= write_data;
-      end
+    end
+  end
+
+  lib_clock_gate u_ram_wdata_gate (
+    .clk       (clk),
+    .enable    (issue_write),
+    .scan_en   (scan_en),
+    .gated_clk (ram_wdata_clk)
+  );
+
+  always_ff @(posedge ram_wdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_wdata <= '0;
+    end else begin
+      ram_wdata <= write_data;
     end
   end
 
@@ -205,29 +239,56 @@ module rx_segment (
   end
 
   // SEGMENT SUMS
-  // Only the two words of the keyed position count. The bit list shifts once per pulse.
+  // Only the two words of the keyed position count. The bit list shifts once per pulse. The list
+  // and each half of the sums are clocked only on their loads, since the read-back takes a few
+  // hundred cycles of each segment.
   assign take = fetch_valid[3] && fetch_word[3][1] == readback_bits[0];
+  assign readback_bits_load = start_readback || (fetch_valid[3] && fetch_word[3] == 2'd3);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  lib_clock_gate u_readback_bits_gate (
+    .clk       (clk),
+    .enable    (readback_bits_load),
+    .scan_en   (scan_en),
+    .gated_clk (readback_bits_clk)
+  );
+
+  always_ff @(posedge readback_bits_clk or negedge rst_n) begin
     if (!rst_n) begin
       readback_bits <= '0;
-      for (int index = 0; index < 16; index++) begin
-        sums[index] <= '0;
-      end
     end else if (start_readback) begin
       readback_bits <= segment_bits;
-      for (int index = 0; index < 16; index++) begin
-        sums[index] <= '0;
-      end
     end else begin
-      if (fetch_valid[3] && fetch_word[3] == 2'd3) begin
-        readback_bits <= {1'b0, readback_bits[63:1]};
-      end
-      for (int index = 0; index < 16; index++) begin
-        if (take && fetch_word[3][0] == (index >= 8)) begin
-          sums[index] <= sums[index] + SUM_BITS'(fetch_data[8*(index % 8) +: 8]);
+      readback_bits <= {1'b0, readback_bits[63:1]};
+    end
+  end
+
+  // Half 0 holds sums 0 to 7 and takes the even words, half 1 sums 8 to 15 and the odd words.
+  for (genvar half = 0; half < 2; half++) begin : g_sums
+    logic                  sums_clk;
+    logic [SUM_BITS*8-1:0] half_sums;
+
+    lib_clock_gate u_sums_gate (
+      .clk       (clk),
+      .enable    (start_readback || (take && fetch_word[3][0] == half[0])),
+      .scan_en   (scan_en),
+      .gated_clk (sums_clk)
+    );
+
+    always_ff @(posedge sums_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        half_sums <= '0;
+      end else if (start_readback) begin
+        half_sums <= '0;
+      end else begin
+        for (int lane = 0; lane < 8; lane++) begin
+          half_sums[SUM_BITS*lane +: SUM_BITS] <= half_sums[SUM_BITS*lane +: SUM_BITS]
+                                               + SUM_BITS'(fetch_data[8*lane +: 8]);
         end
       end
+    end
+
+    for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+      assign sums[8*half + lane] = half_sums[SUM_BITS*lane +: SUM_BITS];
     end
   end
 

@@ -2,6 +2,7 @@
 module top_ks_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        ring_ready,
   input  logic [63:0] ks_data,
   input  logic        ks_valid,
@@ -34,10 +35,12 @@ module top_ks_buffer (
   // ks_ready is low in every read cycle, so the single port never sees a read and a write together.
   top_ks_ram u_memory (
     .clk        (clk),
+    .scan_en    (scan_en),
     .read       (read),
     .write      (write),
     .address    (read ? read_pointer : write_pointer),
     .write_data (ks_data),
+    .read_done  (read_done),
     .read_data  (word)
   );
 

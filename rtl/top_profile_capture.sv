@@ -4,6 +4,7 @@ module top_profile_capture #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             ring_ready,
 
   input  logic             path_valid,
@@ -81,6 +82,8 @@ module top_profile_capture #(
   logic        pending;
   logic [7:0]  pending_address;
   logic [1:0]  read_pipe;
+  logic        write_data_clk;
+  logic        reply_data_clk;
 
   assign copy_busy = copy_issue || (issue_pipe != '0) || ram_write || path_valid;
 
@@ -104,9 +107,15 @@ module top_profile_capture #(
   end
 
   // Write data has no reset, since it is loaded at the same edge as ram_write.
-  always_ff @(posedge clk) begin
-    if (issue_pipe[4])
-      ram_write_data <= prof_rd_data[copy_index[7:6]];
+  lib_clock_gate u_write_data_gate (
+    .clk       (clk),
+    .enable    (issue_pipe[4]),
+    .scan_en   (scan_en),
+    .gated_clk (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    ram_write_data <= prof_rd_data[copy_index[7:6]];
   end
 
   top_capture_ram u_memory (
@@ -149,8 +158,17 @@ module top_profile_capture #(
   always_ff @(posedge clk) begin
     if (request)
       pending_address <= request_address;
-    if (read_pipe[1])
-      reply_data <= ram_read_data;
+  end
+
+  lib_clock_gate u_reply_data_gate (
+    .clk       (clk),
+    .enable    (read_pipe[1]),
+    .scan_en   (scan_en),
+    .gated_clk (reply_data_clk)
+  );
+
+  always_ff @(posedge reply_data_clk) begin
+    reply_data <= ram_read_data;
   end
 
   assign reply_send = read_pipe[1] && ring_ready_copy;

@@ -4,6 +4,7 @@ module top_scheduler #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // arm from the ring, held stable until the verdict is sent
   input  logic        arm_event,
@@ -135,6 +136,8 @@ module top_scheduler #(
   logic [9:0]  reach_words;
   logic [16:0] end_extra;
   logic        step_write;
+  logic        eval_clk;
+  logic        wait_clk;
 
   assign product_sum = {1'b0, product_high} + (product_low[0] ? {2'b00, arm_pri} : 18'd0);
   assign verdict_send = eval_busy && (eval_step == 5'(EVAL_LAST));
@@ -154,8 +157,16 @@ module top_scheduler #(
     end
   end
 
-  // The timer snapshot and both signed differences are taken in the cycle of the arm itself.
-  always_ff @(posedge clk) begin
+  // The timer snapshot and both signed differences are taken in the cycle of the arm itself. The
+  // evaluation registers are clocked only from the arm to the verdict.
+  lib_clock_gate u_eval_gate (
+    .clk       (clk),
+    .enable    (arm_event || eval_busy),
+    .scan_en   (scan_en),
+    .gated_clk (eval_clk)
+  );
+
+  always_ff @(posedge eval_clk) begin
     if (arm_event) begin
       arm_time <= timer;
       late_diff <= arm_start - timer;
@@ -165,7 +176,7 @@ module top_scheduler #(
       static_reasons <= {gap_bad, pri_bad, offset_bad, range_bad};
       product_high <= '0;
       product_low <= {5'd0, arm_preamble} + {1'b0, arm_payload} - 17'd1;
-    end else if (eval_busy) begin
+    end else begin
       // shift-and-add multiply (P + L - 1) * PRI, one 16-bit add per step
       if (eval_step <= 5'd17)
         {product_high, product_low} <= {product_sum, product_low[16:1]};
@@ -199,36 +210,41 @@ module top_scheduler #(
   end
 
   // Slot fields are only written when the slot was free at the arm, so a waiting frame is never disturbed.
-  always_ff @(posedge clk) begin
-    if (step_write) begin
-      case (eval_step)
-        5'd1: begin
-          wait_start_check <= arm_start - 37'd5;
-          wait_timestamp_base <= {arm_start + {32'd0, arm_win_offset[7:3]}, arm_win_offset[2:0]};
-          wait_first_wait <= arm_win_offset[7:3];
-          wait_offset0 <= arm_win_offset[2:0];
-          wait_preamble_last <= arm_preamble - 12'd1;
-          wait_payload_last <= arm_payload - 16'd1;
-          wait_commit <= arm_commit;
-          wait_words <= arm_payload[15:6];
-          wait_width <= arm_width;
-          wait_late <= arm_late;
-          wait_mask <= arm_mask;
-          wait_fp_margin <= arm_fp_margin;
-          wait_ratio <= arm_ratio;
-          wait_mismatch_limit <= arm_mismatch_limit;
-          wait_fail_limit <= arm_fail_limit;
-        end
-        5'd2: wait_offset1 <= span[2:0];
-        5'd3: begin
-          wait_reload01 <= delta01 - 10'd1;
-          wait_reload10 <= arm_pri + ~{6'd0, delta01};
-        end
-        5'd4: wait_reload_gap <= {1'b0, wait_reload10} + {1'b0, arm_gap};
-        5'd20: wait_end_check <= late_diff + {20'd0, end_extra};
-        default: ;
-      endcase
-    end
+  lib_clock_gate u_wait_gate (
+    .clk       (clk),
+    .enable    (step_write),
+    .scan_en   (scan_en),
+    .gated_clk (wait_clk)
+  );
+
+  always_ff @(posedge wait_clk) begin
+    case (eval_step)
+      5'd1: begin
+        wait_start_check <= arm_start - 37'd5;
+        wait_timestamp_base <= {arm_start + {32'd0, arm_win_offset[7:3]}, arm_win_offset[2:0]};
+        wait_first_wait <= arm_win_offset[7:3];
+        wait_offset0 <= arm_win_offset[2:0];
+        wait_preamble_last <= arm_preamble - 12'd1;
+        wait_payload_last <= arm_payload - 16'd1;
+        wait_commit <= arm_commit;
+        wait_words <= arm_payload[15:6];
+        wait_width <= arm_width;
+        wait_late <= arm_late;
+        wait_mask <= arm_mask;
+        wait_fp_margin <= arm_fp_margin;
+        wait_ratio <= arm_ratio;
+        wait_mismatch_limit <= arm_mismatch_limit;
+        wait_fail_limit <= arm_fail_limit;
+      end
+      5'd2: wait_offset1 <= span[2:0];
+      5'd3: begin
+        wait_reload01 <= delta01 - 10'd1;
+        wait_reload10 <= arm_pri + ~{6'd0, delta01};
+      end
+      5'd4: wait_reload_gap <= {1'b0, wait_reload10} + {1'b0, arm_gap};
+      5'd20: wait_end_check <= late_diff + {20'd0, end_extra};
+      default: ;
+    endcase
   end
 
   // FRAME START AND END
@@ -262,36 +278,59 @@ module top_scheduler #(
 
   // RUNNING FRAME AND PARTITION CONFIGURATION
   // The end check and timestamp base have no reset, since both are only read while a frame runs.
-  always_ff @(posedge clk) begin
-    if (start_pipe[3]) begin
-      run_end_check <= wait_end_check;
-      run_timestamp_base <= wait_timestamp_base;
-    end
+  logic run_clk;
+  logic cfg_clk;
+
+  lib_clock_gate u_run_gate (
+    .clk       (clk),
+    .enable    (start_pipe[3]),
+    .scan_en   (scan_en),
+    .gated_clk (run_clk)
+  );
+
+  lib_clock_gate u_cfg_gate (
+    .clk       (clk),
+    .enable    (start_pipe[2]),
+    .scan_en   (scan_en),
+    .gated_clk (cfg_clk)
+  );
+
+  always_ff @(posedge run_clk) begin
+    run_end_check <= wait_end_check;
+    run_timestamp_base <= wait_timestamp_base;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       run_mask <= '0;
       run_ratio <= '0;
       run_mismatch_limit <= '0;
       run_fail_limit <= '0;
+    end else begin
+      run_mask <= wait_mask;
+      run_ratio <= wait_ratio;
+      run_mismatch_limit <= wait_mismatch_limit;
+      run_fail_limit <= wait_fail_limit;
+    end
+  end
+
+  always_ff @(posedge cfg_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cfg_width <= '0;
       cfg_late_offset <= '0;
       cfg_fp_margin <= '0;
+    end else begin
+      cfg_width <= wait_width;
+      cfg_late_offset <= wait_late;
+      cfg_fp_margin <= wait_fp_margin;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       sched_frame_start <= 1'b0;
     end else begin
       sched_frame_start <= start_pipe[2];
-      if (start_pipe[2]) begin
-        cfg_width <= wait_width;
-        cfg_late_offset <= wait_late;
-        cfg_fp_margin <= wait_fp_margin;
-      end
-      if (start_pipe[3]) begin
-        run_mask <= wait_mask;
-        run_ratio <= wait_ratio;
-        run_mismatch_limit <= wait_mismatch_limit;
-        run_fail_limit <= wait_fail_limit;
-      end
     end
   end
 
@@ -323,6 +362,10 @@ module top_scheduler #(
   logic        window_bit;
   logic [9:0]  words_after;
   logic        segment_read;
+  logic        seq_clk;
+  logic        next_word_clk;
+  logic        key_bits_load;
+  logic        key_bits_clk;
 
   assign announce = (phase != PHASE_IDLE) && (wait_count == '0);
   assign payload = phase == PHASE_PAYLOAD;
@@ -376,26 +419,32 @@ module top_scheduler #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // FRAME COPY
+  lib_clock_gate u_seq_gate (
+    .clk       (clk),
+    .enable    (start_pipe[0]),
+    .scan_en   (scan_en),
+    .gated_clk (seq_clk)
+  );
+
+  always_ff @(posedge seq_clk or negedge rst_n) begin
     if (!rst_n) begin
       seq_offset0 <= '0;
       seq_offset1 <= '0;
-    end else if (start_pipe[0]) begin
+    end else begin
       seq_offset0 <= wait_offset0;
       seq_offset1 <= wait_offset1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_pipe[0]) begin
-      seq_reload01 <= wait_reload01;
-      seq_reload10 <= wait_reload10;
-      seq_reload_gap <= wait_reload_gap;
-      seq_preamble_last <= wait_preamble_last;
-      seq_payload_last <= wait_payload_last;
-      seq_commit <= wait_commit;
-      seq_words <= wait_words;
-    end
+  always_ff @(posedge seq_clk) begin
+    seq_reload01 <= wait_reload01;
+    seq_reload10 <= wait_reload10;
+    seq_reload_gap <= wait_reload_gap;
+    seq_preamble_last <= wait_preamble_last;
+    seq_payload_last <= wait_payload_last;
+    seq_commit <= wait_commit;
+    seq_words <= wait_words;
   end
 
   // SCHEDULE OUTPUTS
@@ -437,15 +486,33 @@ module top_scheduler #(
       frame_underrun <= 1'b1;
   end
 
-  always_ff @(posedge clk) begin
-    if (ks_word_ready)
-      next_word <= frame_underrun ? '0 : ks_word;
-    if (announce && payload) begin
-      if (!window_pos && segment_first)
-        key_bits <= next_word;
-      else if (window_pos)
-        key_bits <= key_bits >> 1;
-    end
+  // The word and the bit list are clocked only when a word arrives or a payload window is
+  // announced that takes a bit or starts a segment.
+  assign key_bits_load = announce && payload && (window_pos || segment_first);
+
+  lib_clock_gate u_next_word_gate (
+    .clk       (clk),
+    .enable    (ks_word_ready),
+    .scan_en   (scan_en),
+    .gated_clk (next_word_clk)
+  );
+
+  lib_clock_gate u_key_bits_gate (
+    .clk       (clk),
+    .enable    (key_bits_load),
+    .scan_en   (scan_en),
+    .gated_clk (key_bits_clk)
+  );
+
+  always_ff @(posedge next_word_clk) begin
+    next_word <= frame_underrun ? '0 : ks_word;
+  end
+
+  always_ff @(posedge key_bits_clk) begin
+    if (window_pos)
+      key_bits <= key_bits >> 1;
+    else
+      key_bits <= next_word;
   end
 
 endmodule
