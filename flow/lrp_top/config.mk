@@ -14,6 +14,7 @@ SRAMS := RM_IHPSG13_1P_256x64_c2_bm_bist \
 
 # Partition views from the routed partition (the placed one in CI), and the derived aged corner
 RX_VIEWS ?= $(PROJECT_DIR)/build/lrp_rx/views
+export RX_VIEWS
 GRADE_DIR ?= $(WORK_HOME)/grade
 
 # SYNTHESIS
@@ -105,10 +106,15 @@ export SKIP_REPORT_METRICS = 1
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 100
+# The buffers are chosen as in the partition: sg13g2_buf_4 at the leaves, sg13g2_buf_8 above,
+# no dummy loads. With the tool's sg13g2_buf_16 throughout, the top's 651 tree buffers drew
+# 14.9 of its own 28.3 mW.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -sink_clustering_size $(CTS_CLUSTER_SIZE) \
                   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
                   -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                  -buf_list sg13g2_buf_8 -root_buf sg13g2_buf_8 \
+                  -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load \
                   -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl

@@ -146,20 +146,75 @@ global_connect
 utl::info FLW 994 "partition trunk built from the clk port, $removed unloaded tree buffers removed"
 
 # TOP TREE DELAY
-# The partitions' registers then sit about 0.45 ns after the top's at slow. One buffer
-# ahead of the tree builder's root moves the top's registers and SRAMs towards them.
+# The top's registers and SRAMs are brought towards the partitions' registers at the aged
+# corner. Those sit at the arrival on their clk pins plus the partition's own mean insertion,
+# which is written beside its views. Buffers go ahead of the tree builder's root one at a time
+# while each brings the two means closer by more than half its own delay.
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+source [file join $::env(FLOW_SCRIPTS) corner_rc.tcl]
+estimate_parasitics -placement
+
+set insertion {}
+foreach corner $::env(CORNERS) {
+  set file [file join $::env(RX_VIEWS) lrp_rx_${corner}.insertion]
+  if {![file exists $file]} {
+    utl::error FLW 960 "no partition insertion for $corner in $file"
+  }
+  set channel [open $file]
+  set value [string trim [read $channel]]
+  close $channel
+  if {![string is double -strict $value] || $value <= 0.0} {
+    utl::error FLW 961 "partition insertion '$value' in $file is not a delay"
+  }
+  dict set insertion $corner $value
+}
+
+# The pins' arrivals come from the same measure as mean_clock_arrival, one corner at a time.
+proc partition_register_arrival {corner insertion} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  set count 0
+  foreach pin [get_pins u_rx*/clk] {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set total [expr {$total + [sta::time_sta_ui [dict get $times clk $corner]]}]
+    incr count
+  }
+  return [expr {$total / $count + [dict get $insertion $corner]}]
+}
+
 set roots {}
 foreach iterm [$port_net getITerms] {
   if {[$iterm getIoType] eq "INPUT" && [[$iterm getInst] getName] ne "partition_clock_root"} {
     lappend roots [get_pins [$iterm getName]]
   }
 }
-insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $roots \
-  -buffer_name top_clock_delay -net_name top_clock_delay_net
+set delay_count 0
+set step 0.1
+set top_arrival [mean_clock_arrival clk aged]
+set partition_arrival [partition_register_arrival aged $insertion]
+utl::info FLW 962 [format "partition registers at %.3f ns, top registers at %.3f ns (aged)" \
+  $partition_arrival $top_arrival]
+while {$delay_count < 8 && $partition_arrival - $top_arrival > $step / 2.0} {
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $roots \
+    -buffer_name top_clock_delay -net_name top_clock_delay_net
+  set driver [get_pins -of_objects [get_nets -of_objects [lindex $roots 0]] -filter "direction == output"]
+  set roots [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+  estimate_parasitics -placement
+  set arrival [mean_clock_arrival clk aged]
+  set step [expr {$arrival - $top_arrival}]
+  set top_arrival $arrival
+  incr delay_count
+}
+foreach corner $::env(CORNERS) {
+  utl::info FLW 963 [format "%s: partition registers at %.3f ns, top registers at %.3f ns, %d delay buffers" \
+    $corner [partition_register_arrival $corner $insertion] [mean_clock_arrival clk $corner] $delay_count]
+}
 
 # FAR SRAM PINS
 # Buffers at the pin delay it to within 0.1 ns of the registers' mean arrival at the aged
-# corner, one at a time.
+# corner, one at a time. Each drives only the next, so the smallest that keeps the slew
+# serves.
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 source [file join $::env(FLOW_SCRIPTS) corner_rc.tcl]
@@ -173,7 +228,7 @@ foreach entry $::far_sram_pins {
     if {![string is double -strict $arrival] || abs($arrival) > 1e6 || $arrival >= $target} {
       break
     }
-    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $name] \
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $name] \
       -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]] \
       -buffer_name sram_clock_delay -net_name sram_clock_delay_net
     estimate_parasitics -placement

@@ -58,6 +58,17 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
+# REGISTER INSERTION
+# The top sets its own tree's delay against the partition registers' mean clock arrival,
+# which the timing model does not carry, so it is written beside the view.
+set insertion [mean_clock_arrival clk]
+if {$routed && $insertion <= 0.0} {
+  utl::error FLW 702 "no register clock arrival in $::env(LEVEL_DB) at $::env(CORNER)"
+}
+set record [open $::env(VIEWS_DIR)/$::env(CELL)_$::env(CORNER).insertion w]
+puts $record [format %.4f $insertion]
+close $record
+
 # The latency up to the ports is in the model, so none is added at the source.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(CELL)_$::env(CORNER) -cell_name $::env(CELL) \
