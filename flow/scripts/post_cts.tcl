@@ -37,13 +37,8 @@ remove_rebuffer_runs
 source [file join $::env(FLOW_SCRIPTS) tree_sinks.tcl]
 move_stray_tree_sinks
 
-# GATED LEAVES
-# 0.22 ns at the aged corner is about 120 ps at typical on these leaves.
-source [file join $::env(FLOW_SCRIPTS) corner_rc.tcl]
-source [file join $::env(FLOW_SCRIPTS) gated_leaves.tcl]
-collapse_gated_leaves $::env(CTS_CLUSTER_SIZE) 0.22
-
 # TIMING REPAIR
+source [file join $::env(FLOW_SCRIPTS) corner_rc.tcl]
 estimate_parasitics -placement
 repair_timing_helper -setup
 repair_timing_helper -hold
