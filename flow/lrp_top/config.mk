@@ -99,6 +99,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE
+# Every clock gate is cloned for each leaf group of its registers, as in the partition. Left
+# whole, the scheduler's gates rooted subtrees of up to 287 registers, and the tree builder
+# balanced the whole register tree to their depth, 4.4 ns at aged against 2.8 ns.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/gate_split.tcl
 # The partitions' clk pins are macro sinks, balanced to the insertion delay in their Liberty
 # view. That view must be written from a partition with its tree and propagated clocks: a
 # placed partition's clk pin carries its whole clock net (5.96 pF), and the tree builder

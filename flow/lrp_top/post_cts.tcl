@@ -145,10 +145,11 @@ foreach entry [lrange $pins 2 3] {
 global_connect
 utl::info FLW 994 "partition trunk built from the clk port, $removed unloaded tree buffers removed"
 
-# TOP TREE DELAY
-# The top's registers and SRAMs are brought towards the partitions' registers at the aged
-# corner. Those sit at the arrival on their clk pins plus the partition's own mean insertion,
-# which is written beside its views. Buffers go ahead of the tree builder's root one at a time
+# TREE DELAY
+# The top's registers and SRAMs and the partitions' registers are brought together at the
+# aged corner. The partitions' registers sit at the arrival on their clk pins plus the
+# partition's own mean insertion, which is written beside its views. Buffers go ahead of
+# whichever tree is early, the tree builder's root or the partition trunk's, one at a time
 # while each brings the two means closer by more than half its own delay.
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
@@ -189,26 +190,43 @@ foreach iterm [$port_net getITerms] {
     lappend roots [get_pins [$iterm getName]]
   }
 }
-set delay_count 0
+proc delay_ahead {pins name} {
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name $name -net_name ${name}_net
+  set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
+  estimate_parasitics -placement
+  return [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+}
+
+set top_delays 0
+set partition_delays 0
+set partition_roots [get_pins partition_clock_root/A]
 set step 0.1
 set top_arrival [mean_clock_arrival clk aged]
 set partition_arrival [partition_register_arrival aged $insertion]
 utl::info FLW 962 [format "partition registers at %.3f ns, top registers at %.3f ns (aged)" \
   $partition_arrival $top_arrival]
-while {$delay_count < 8 && $partition_arrival - $top_arrival > $step / 2.0} {
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $roots \
-    -buffer_name top_clock_delay -net_name top_clock_delay_net
-  set driver [get_pins -of_objects [get_nets -of_objects [lindex $roots 0]] -filter "direction == output"]
-  set roots [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
-  estimate_parasitics -placement
-  set arrival [mean_clock_arrival clk aged]
-  set step [expr {$arrival - $top_arrival}]
-  set top_arrival $arrival
-  incr delay_count
+while {$top_delays + $partition_delays < 8} {
+  set gap [expr {$partition_arrival - $top_arrival}]
+  if {abs($gap) <= $step / 2.0} {
+    break
+  }
+  if {$gap > 0} {
+    set roots [delay_ahead $roots top_clock_delay]
+    set arrival [mean_clock_arrival clk aged]
+    set step [expr {$arrival - $top_arrival}]
+    set top_arrival $arrival
+    incr top_delays
+  } else {
+    set partition_roots [delay_ahead $partition_roots partition_clock_delay]
+    set arrival [partition_register_arrival aged $insertion]
+    set step [expr {$arrival - $partition_arrival}]
+    set partition_arrival $arrival
+    incr partition_delays
+  }
 }
 foreach corner $::env(CORNERS) {
-  utl::info FLW 963 [format "%s: partition registers at %.3f ns, top registers at %.3f ns, %d delay buffers" \
-    $corner [partition_register_arrival $corner $insertion] [mean_clock_arrival clk $corner] $delay_count]
+  utl::info FLW 963 [format "%s: partition registers at %.3f ns, top registers at %.3f ns, %d top and %d partition delay buffers" \
+    $corner [partition_register_arrival $corner $insertion] [mean_clock_arrival clk $corner] $top_delays $partition_delays]
 }
 
 # FAR SRAM PINS
