@@ -746,23 +746,41 @@ on Metal4 and Metal5 at double width and spacing. A trunk net is a clock net
 that drives only buffers, inverters, clock gates or partition ``clk`` pins,
 so only the last net to register and SRAM clock pins is a leaf.
 
-Each partition builds its own tree from its pin. Its 20 profile bank gates
-each serve 128 registers, and those registers follow their bit columns across
-the whole core, so a single gate would root a tree that spans the core. Twenty
-such trees at the trunk rule overflowed global routing at the core centre.
-Before the tree is built, each gate is therefore cloned once for every group
-of 8 of its registers, found by halving along the longer side, and every clone
-is placed at its group's centre. The 320 gates share their enable and test
-pins and are sinks of the partition's main tree.
+Register groups that load on few cycles are clocked through a clock gate
+(``lib_clock_gate``), whose enable is the group's load condition. A partition
+has 31 gates: one for each of the 20 profile banks, and 11 for the segment
+sums, read-back and segment bit lists, the SRAM write data, the demodulator
+records, the profile lane operands and results, and the first-path bins and
+maxima. The top has 15, on the scheduler's evaluation, wait, run,
+configuration and sequence registers, the key and next words, the keystream
+read data, the profile capture's write and reply data, the combiner's inputs,
+antenna values and products, and the timestamp's decision and result.
 
-At the top the tree builder serves the top's registers and SRAMs. The
-partitions' own trees take 1.4 to 1.75 ns at slow, so their pins must be
-reached about that much ahead of the top's registers, and the tree builder
-cannot do that while they share a macro tree with the SRAMs. After the tree
-is built, the partition pins are moved to a symmetric tree of their own from
-the ``clk`` port, with a ``sg13g2_buf_16`` about every 500 um, and each top
-SRAM clock pin joins the nearest leaf of the register tree. Skew through the
-hierarchy stays within 0.7 ns.
+Each partition builds its own tree from its pin. The profile banks' registers
+follow their bit columns across the whole core, so a single gate would root a
+tree that spans the core, and twenty such trees at the trunk rule overflowed
+global routing at the core centre. Before the tree is built, every gate at
+both levels is therefore cloned once for every group of 8 of its registers,
+found by halving along the longer side, and every clone is placed at its
+group's centre. The clones of a gate share its enable and test pins and are
+sinks of the level's main tree.
+
+Both levels build their trees from a buffer list, ``sg13g2_buf_4`` at the
+leaves and ``sg13g2_buf_8`` above, without dummy loads. A leaf of 8 register
+clock pins then reaches about 65 ps at typical. Larger buffers add power and
+no margin that the limits need, and smaller leaves miss the slew bar.
+
+At the top the tree builder serves the top's registers, gate clones and SRAMs.
+The partitions' ``clk`` pins are kept off its nets, because it balances a
+hard block to the insertion in its view and would delay every top register by
+the partitions' own tree. After the tree is built, the partition pins are
+driven by a symmetric tree of their own from the ``clk`` port, with a
+``sg13g2_buf_16`` about every 500 um, and each top SRAM clock pin joins the
+nearest leaf of the register tree. The partition's mean register insertion at
+each corner is written beside its views, and buffers are put ahead of the
+top's tree or of the partition trunk, whichever is early at the aged corner,
+until the two means are within half a buffer delay. Skew through the hierarchy
+stays within 0.7 ns.
 
 The sign-off bar at register clock pins is 150 ps at the typical corner. The
 slow corner reads about 1.5 times the typical slew, so we build the leaves to

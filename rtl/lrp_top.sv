@@ -440,6 +440,7 @@ module lrp_top #(
   top_combiner u_combiner (
     .clk               (clk),
     .rst_n             (rst_main_n),
+    .scan_en           (scan_en),
     .res_valid         (res_valid),
     .res_soft          (res_soft),
     .res_early         (res_early),
@@ -512,6 +513,7 @@ module lrp_top #(
   top_timestamp u_timestamp (
     .clk                       (clk),
     .rst_n                     (rst_main_n),
+    .scan_en                   (scan_en),
     .frame_decide              (frame_decide),
     .frame_underrun            (frame_underrun),
     .mask                      (run_mask),

@@ -2,6 +2,7 @@
 module top_combiner (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic [3:0]       res_valid,
   input  logic [3:0][8:0]  res_soft,
@@ -91,8 +92,18 @@ module top_combiner (
     end
   end
 
-  // Pulse data has no reset, since it is loaded every cycle and only read with its valid.
-  always_ff @(posedge clk) begin
+  // Pulse data has no reset, since it is only read with its valid. A partition holds its
+  // result between pulses, so a register that loads only with res_valid holds the same value.
+  logic input_clk;
+
+  lib_clock_gate u_input_gate (
+    .clk       (clk),
+    .enable    (|res_valid),
+    .scan_en   (scan_en),
+    .gated_clk (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     input_soft <= res_soft;
     input_early <= res_early;
     input_late <= res_late;
@@ -130,12 +141,51 @@ module top_combiner (
 
   always_ff @(posedge clk) begin
     combined_negative <= soft_total[10];
+    late_sum <= late_total;
+  end
+
+  // ANTENNA LATE ENERGY AND SIGN
+  logic antenna_clk;
+
+  lib_clock_gate u_antenna_gate (
+    .clk       (clk),
+    .enable    (input_valid),
+    .scan_en   (scan_en),
+    .gated_clk (antenna_clk)
+  );
+
+  always_ff @(posedge antenna_clk) begin
     for (int a = 0; a < 4; a++) begin
       antenna_negative[a] <= input_soft[a][8];
-      antenna_product[a] <= input_early[a] * ratio;
     end
     antenna_late <= input_late;
-    late_sum <= late_total;
+  end
+
+  // ANTENNA PRODUCTS
+  // These also load in the cycle after frame_start, when ratio takes the new frame's value,
+  // so that they still follow every change of ratio.
+  logic frame_started;
+  logic product_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_started <= 1'b0;
+    end else begin
+      frame_started <= frame_start;
+    end
+  end
+
+  lib_clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (input_valid || frame_started),
+    .scan_en   (scan_en),
+    .gated_clk (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    for (int a = 0; a < 4; a++) begin
+      antenna_product[a] <= input_early[a] * ratio;
+    end
   end
 
 endmodule

@@ -16,7 +16,7 @@ step() {
   ( "$@" > "$out/$name.log" 2>&1; echo $? > "$out/$name.status" ) &
 }
 
-step unit python3 -m pytest -q tests/test_model.py flow/grade
+step unit python3 -m pytest -q tests/test_model.py flow/grade tests/test_power_breakdown.py
 step cases python3 model/gen_cases.py --check
 step top_function signoff run signoff/lrp_top.toml --only lock,design,bench,coverage,mutants --out build/ci/so_top
 step rx_function signoff run signoff/lrp_rx.toml --only lock,design,bench,coverage,mutants --out build/ci/so_rx

@@ -41,7 +41,7 @@ for file in "$rtl_dir"/*.sv; do
   module=$(basename "$file" .sv)
   if [[ " ${converted[*]} " == *" $module "* ]]; then
     if ! yosys -q -l "$build_dir/$module.yosys.log" \
-        -p "read_slang $rtl_dir/lrp_pkg.sv $file --top $module; proc; bwmuxmap; demuxmap; opt_clean; write_verilog -noattr $build_dir/$module.v" \
+        -p "read_slang $rtl_dir/lrp_pkg.sv $rtl_dir/lib_clock_gate.sv tests/models/sg13g2_slgcp_1.v $file --top $module; proc; bwmuxmap; demuxmap; opt_clean; write_verilog -noattr $build_dir/$module.v" \
         > /dev/null 2>&1; then
       echo "FAIL Yosys could not elaborate $module (see $build_dir/$module.yosys.log)"
       exit 1

@@ -101,12 +101,12 @@ export SKIP_REPORT_METRICS = 1
 # CLOCK TREE
 # Every clock gate is cloned for each leaf group of its registers, as in the partition. Left
 # whole, the scheduler's gates rooted subtrees of up to 287 registers, and the tree builder
-# balanced the whole register tree to their depth, 4.4 ns at aged against 2.8 ns.
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/gate_split.tcl
-# The partitions' clk pins are macro sinks, balanced to the insertion delay in their Liberty
-# view. That view must be written from a partition with its tree and propagated clocks: a
-# placed partition's clk pin carries its whole clock net (5.96 pF), and the tree builder
-# stops on it with RSZ-0090.
+# balanced the whole register tree to their depth, 4.4 ns at aged against 2.8 ns. The
+# partitions' clk pins are kept off the tree builder's nets (pre_cts.tcl).
+export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
+# The partition views are written from a partition with its tree and propagated clocks, so
+# that their arcs carry its insertion. A placed partition's clk pin carries its whole clock
+# net (5.96 pF), which stopped the tree builder with RSZ-0090.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 50
 export CTS_BUF_DISTANCE = 100

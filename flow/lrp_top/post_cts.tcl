@@ -1,30 +1,22 @@
 # PARTITION CLOCK BUFFERS
-# A buffer just south of each partition's clk pin ends the partition trunk, so that the
-# trunk rule reaches every partition.
+# pre_cts.tcl put them in and left their inputs free.
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 set ::partition_buffers {}
 foreach pin [get_pins u_rx*/clk] {
-  set name [get_full_name [get_cells -of_objects $pin]]
-  set partition [$block findInst $name]
+  set partition [$block findInst [get_full_name [get_cells -of_objects $pin]]]
   set x [expr {[lindex [[$partition findITerm clk] getAvgXY] 1] / double($unit)}]
   set y [expr {[[$partition getBBox] yMin] / double($unit) - 6.0}]
-  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pin -location [list $x $y] \
-    -buffer_name ${name}_clk_buffer -net_name ${name}_clk_net
-  # insert_buffer appends a number to the name, so the buffer is found by its net.
   set buffer [[[[$partition findITerm clk] getNet] getFirstOutput] getInst]
   lappend ::partition_buffers [list $buffer $x $y]
 }
 
 # PARTITION TRUNK
 # The partitions' own trees take 1.4 to 1.75 ns at slow, so their pins must be reached well
-# ahead of the top's registers. The tree builder balances them with the top's SRAMs on one
-# macro tree, which reached them up to 0.3 ns apart and 1 ns late. They are therefore taken
-# off that tree and driven by a symmetric tree of their own from the clk port, with a buffer
-# about every 500 um, since a longer span costs more in slew than a buffer stage.
-foreach entry $::partition_buffers {
-  [[lindex $entry 0] findITerm A] disconnect
-}
+# ahead of the top's registers. On the tree builder's macro tree they were reached up to
+# 0.3 ns apart and 1 ns late. They are therefore driven by a symmetric tree of their own
+# from the clk port, with a buffer about every 500 um, since a longer span costs more in
+# slew than a buffer stage.
 
 # SRAM CLOCKS
 # On the macro tree the top's SRAMs were clocked 1.4 ns before the registers at slow, which
