@@ -9,7 +9,10 @@ to S5 come from a second review, which read the plan and the requirements.
 The row after them is not a review finding. It records a change that we made to
 the S3 and S4 fixes while building the ring reset. H1 to H7 are faults found in
 release 1.0 after its hand-off, and H8 and H9 faults of release 1.1's first run,
-each fixed in release 1.1. H10, found in the release 1.1 run, is open.
+each fixed in release 1.1. H10, found in the release 1.1 run, is open. W1 to W8
+are the items of the release 1.2 power recovery, and P1 to P5 the findings of
+the review of its plan, which read it against the requirements and the 1.1
+design.
 
 The specification carries every fix. The tests named below are runs of the
 testbench, run by the sign-off bench check of ``lrp_top``
@@ -284,4 +287,113 @@ testbench, run by the sign-off bench check of ``lrp_top``
        the difference.
      - ``make flat-checks`` and ``slack`` of ``signoff run
        signoff/lrp_top.toml`` in the release 1.1 run
-
+   * - W1
+     - Release 1.1 drew 35.33 mW per partition and 169.59 mW for the block.
+       More than half of the partition was its clock tree, and most of the
+       rest registers clocked on every cycle that loaded on few.
+     - major
+     - The power is broken down by class, master, unit and register group,
+       with each group's clocked fraction and data activity, and the fixes
+       were picked from it.
+     - runs/power_breakdown_1_1.rst and runs/power_breakdown_1_2.rst
+       (flow/scripts/power_breakdown.py, tests/test_power_breakdown.py)
+   * - W2
+     - With no buffer list the tree builder took ``sg13g2_buf_16`` for all
+       1,551 partition tree buffers (17.6 mW) and 651 at the top (14.9 mW).
+     - major
+     - Both levels build from a buffer list: ``sg13g2_buf_4`` leaves,
+       ``sg13g2_buf_8`` above, no dummy loads. Trials of every size on the
+       1.1 placement chose it (skew at aged 0.218 ns against 0.250).
+     - runs/power_1_2.rst (tree buffers), ``power`` and ``clocks`` of
+       ``signoff run`` and ``make tree-reports`` in the release 1.2 run
+   * - W3
+     - The top's delay stage was one fixed buffer sized to the partition's 1.1
+       insertion. With the gated netlist the tree builder balanced the top's
+       register tree to the gate subtrees and to the partitions' insertion in
+       their views, and put the top's registers at 4.39 and then 5.30 ns at
+       aged against 2.9 ns for the partitions'.
+     - serious
+     - Gates are cloned per leaf group at the top too, the partition pins are
+       kept off the tree builder's nets, and delay buffers go ahead of
+       whichever tree is early, from the partition's register insertion
+       written beside its views.
+     - The tree delay lines (FLW-0962, FLW-0963) of the top's tree stage and
+       ``make flat-checks`` in the release 1.2 run
+   * - W4
+     - 2,098 partition flops and all 2,552 top flops were clocked on every
+       cycle, about 6 uW each, while most loaded on few cycles (data activity
+       under 0.1).
+     - major
+     - 11 more clock gates in each partition and 15 at the top, each a
+       ``lib_clock_gate`` whose enable is the group's load condition.
+     - The bench, coverage and mutants of ``signoff run`` at both levels;
+       ``make scan-shift-LEVEL`` and ``make xcheck``
+   * - W5
+     - Profile lane operands loaded on every cycle though used only on write
+       cycles. SRAM selects and write enables, and the SRAM read-data
+       registers.
+     - minor
+     - The operands load only on write cycles (W4). The SRAMs draw 1% of the
+       partition's power and already select only on access, and the read-data
+       registers sit on the closest setup path, so neither was changed.
+     - runs/power_breakdown_1_1.rst (macro row and ``u_segment.u_memory``)
+   * - W6
+     - Downsizing for power.
+     - minor
+     - Not done. Combinational cells are 3% of the partition's power, and
+       downsizing would spend setup margin and data slew.
+     - runs/power_breakdown_1_1.rst (class table)
+   * - W7
+     - ``make timing-reports`` counts six max-fanout pins in the partition
+       while sign-off's electrical check passes.
+     - minor
+     - Both are right. All six drive clock gate enables and antenna diodes,
+       and sign-off counts no diode as fanout while OpenSTA counts every load
+       pin.
+     - runs/fanout_1_1.rst
+   * - W8
+     - Release 1.1 was called metal-only in the partition, while the top was
+       placed and routed again and its ECO upsized 27 cells.
+     - minor
+     - The instances of each level's 1.1 and 1.0 layouts were compared by
+       master, location and orientation.
+     - runs/instances_1_1_vs_1_0.rst (flow/scripts/instance_compare.py)
+   * - P1
+     - Leaf buffers sized to the 0.35 ns clock limit at slow read about
+       0.23 ns at typical at register clock pins, over sign-off's 150 ps bar.
+     - serious
+     - Leaves are ``sg13g2_buf_4`` for 8 clock pins, 65 ps at typical at the
+       tree stage; ``sg13g2_buf_2`` reached 223 ps and was dropped.
+     - ``clocks`` of ``signoff run`` and the clock slew of ``make
+       flat-checks`` in the release 1.2 run
+   * - P2
+     - Larger leaf clusters would make leaf buffers and gate clones drive more
+       than 8 pins against Liberty's fanout limit.
+     - serious
+     - Clusters and gate clone groups stay at 8.
+     - ``electrical`` of ``signoff run``; buffers by size in ``make
+       tree-reports``
+   * - P3
+     - Gates inserted by synthesis tie their test enable low, so chains drop
+       bits with ``scan_en`` high.
+     - serious
+     - Every new gate is a ``lib_clock_gate`` in the RTL with ``scan_en`` on
+       its test enable. Synthesis inserts none.
+     - ``make scan-shift-LEVEL`` on both final netlists in ``make signoff``
+   * - P4
+     - A changed partition tree moves the partition insertion by more than the
+       0.17 ns left at aged and moves boundary hold at fast.
+     - serious
+     - The top's tree delay is derived again from the new insertion (W3), the
+       top is built against the new views, and the pair is accepted on flat
+       skew and flat hold.
+     - ``make flat-checks`` in the release 1.2 run
+   * - P5
+     - Screening fixes on a placed database or an RTL activity file leaves the
+       tree buffers, gate clones and repair buffers unannotated.
+     - serious
+     - Fixes were judged on the clock-tree database with activity from a
+       gate-level workload run of its own netlist, with the annotated
+       fraction beside each figure.
+     - runs/power_1_2.rst, ``power`` of ``signoff run`` in the release 1.2
+       run

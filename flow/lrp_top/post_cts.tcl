@@ -248,3 +248,11 @@ foreach entry $::far_sram_pins {
 }
 
 source [file join $::env(FLOW_SCRIPTS) post_cts.tcl]
+
+# TRUNK SINK DIODES
+# 200 is the kit's cumulative antenna ratio on every metal.
+source $::env(GRADE_TCL)
+source [file join $::env(FLOW_SCRIPTS) trunk_diodes.tcl]
+add_trunk_diodes 200 [dict get $grade_trunk_width Metal4] sg13g2_antennanp
+detailed_placement
+check_placement -verbose
