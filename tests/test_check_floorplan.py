@@ -92,6 +92,30 @@ def main():
     expect("spoiled database fails", code != 0
            and {"macro west orientation", "clock pin"} <= failed_checks(output), output)
 
+    # A listed miss counts as pending only at its own figure
+    measured = re.search(r"starting utilization: ([0-9.]+)%", output)
+    expect("utilization figure printed", measured is not None, output)
+    project = os.path.join(SCRATCH, "project")
+    os.makedirs(os.path.join(project, "signoff"), exist_ok=True)
+    for name in ("flow", "rtl", "constraints", "tests"):
+        link = os.path.join(project, name)
+        if not os.path.islink(link):
+            os.symlink(os.path.join(PROJECT, name), link)
+    pending = os.path.join(project, "signoff", "pending")
+    for figure, target, outcome in ((float(measured.group(1)), "52.0", "pending"),
+                                    (float(measured.group(1)) - 1.0, "52.0", "fail")):
+        with open(pending, "w") as handle:
+            handle.write(f"floorplan_starting_utilization {figure:.2f}% listed miss\n")
+        code, output = run_checker(CONFIG, PLACED, "--project", project,
+                                   "--target", f"utilization_pct={target}")
+        if outcome == "pending":
+            expect("listed utilization miss is pending",
+                   "PENDING starting utilization" in output or "PASS starting utilization" in output,
+                   output)
+        else:
+            expect(f"utilization {figure:.2f}% against {target}% fails",
+                   code != 0 and "starting utilization" in failed_checks(output), output)
+
     print("TEST PASS all")
 
 
