@@ -342,6 +342,51 @@ timed detailed_route {
   detailed_route {*}$route_args
 }
 
+# MARKER NETS
+# With the trunks held, the router can leave a spacing marker between a rerouted signal net
+# and a trunk wire that it may not move (two on Metal2 beside a bank clock trunk in the
+# release 1.2 run's partition). The signal nets of each marker are routed again from fresh
+# guides, at most twice.
+proc marker_nets {report} {
+  set block [ord::get_db_block]
+  set names {}
+  set stream [open $report]
+  foreach line [split [read $stream] \n] {
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet [string map {\\ {}} $name]]
+      if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $names [$net getName]] < 0} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  close $stream
+  return $names
+}
+
+set marker_rounds 0
+timed marker_nets {
+  while {$marker_rounds < 2} {
+    set names [marker_nets $route_drc]
+    if {[llength $names] == 0} {
+      break
+    }
+    utl::info FLW 825 "marker round [expr {$marker_rounds + 1}]: [llength $names] nets routed again: [lrange $names 0 9]"
+    global_route -start_incremental -allow_congestion
+    foreach name $names {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -allow_congestion
+    detailed_route {*}$route_args
+    incr marker_rounds
+  }
+}
+
 # ANTENNAS
 # Rerouted long nets can break the antenna rule again, so repair and route until clean.
 set rounds 0
