@@ -100,6 +100,15 @@ tree-reports:
 	  cat $(TREE_OUT)/$(level)/$(corner).txt || status=1;)) \
 	exit $$status
 
+# POWER BREAKDOWN
+# Sign-off's workload power of both levels by class, master, unit and register group.
+POWER_BREAKDOWN_OUT ?= build/power_breakdown.rst
+
+.PHONY: power-breakdown
+power-breakdown:
+	$(PYTHON) flow/scripts/power_breakdown.py --signoff $(RX_SIGNOFF) --signoff $(TOP_SIGNOFF) \
+	  --out $(POWER_BREAKDOWN_OUT)
+
 # HAND-OFF READ-BACK
 # Each level's hand-off views are read back as an integrator reads them: the LEF and every
 # Liberty in OpenROAD, then the netlist with each corner's SPEF and each mode's SDC in OpenSTA.

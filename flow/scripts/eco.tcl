@@ -345,11 +345,12 @@ timed detailed_route {
 # MARKER NETS
 # With the trunks held, the router can leave a spacing marker between a rerouted signal net
 # and a trunk wire that it may not move (two on Metal2 beside a bank clock trunk in the
-# release 1.2 run's partition). The signal nets of each marker are routed again from fresh
-# guides, at most twice.
+# release 1.2 run's partition, which stayed when the signal net alone was routed again). The
+# nets of each marker, a trunk among them, are routed again from fresh guides, at most twice.
+# A trunk routed here keeps its rule, and the trunk stage routes every trunk again anyway.
 proc marker_nets {report} {
   set block [ord::get_db_block]
-  set names {}
+  set nets {}
   set stream [open $report]
   foreach line [split [read $stream] \n] {
     if {![regexp {^\s*srcs:} $line]} {
@@ -357,31 +358,41 @@ proc marker_nets {report} {
     }
     foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
       set net [$block findNet [string map {\\ {}} $name]]
-      if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $names [$net getName]] < 0} {
-        lappend names [$net getName]
+      if {$net ne "NULL" && [lsearch -exact $nets $net] < 0 && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
       }
     }
   }
   close $stream
-  return $names
+  return $nets
 }
 
 set marker_rounds 0
 timed marker_nets {
   while {$marker_rounds < 2} {
-    set names [marker_nets $route_drc]
-    if {[llength $names] == 0} {
+    set nets [marker_nets $route_drc]
+    if {[llength $nets] == 0} {
       break
     }
-    utl::info FLW 825 "marker round [expr {$marker_rounds + 1}]: [llength $names] nets routed again: [lrange $names 0 9]"
-    global_route -start_incremental -allow_congestion
-    foreach name $names {
-      set net [$block findNet $name]
+    utl::info FLW 825 "marker round [expr {$marker_rounds + 1}]: [llength $nets] nets routed\
+      again: [lrange [lmap net $nets {$net getName}] 0 9]"
+    # Incremental global routing gives a net whose wire alone was destroyed no guides, so
+    # the nets are added to a plain global route, which routes only them.
+    foreach net $nets {
+      set index [lsearch -exact $trunk_nets $net]
+      if {$index >= 0 && $index % 2 == 0} {
+        $net destroySWires
+        $net clearSpecial
+        odb::dbWire_destroy [lindex $trunk_nets [expr {$index + 1}]]
+        set trunk_nets [lreplace $trunk_nets $index [expr {$index + 1}]]
+      }
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
+      $net clearGuides
+      grt::add_net_to_route $net
     }
-    global_route -end_incremental -allow_congestion
+    global_route -allow_congestion
     detailed_route {*}$route_args
     incr marker_rounds
   }
