@@ -357,7 +357,8 @@ proc marker_nets {report} {
       continue
     }
     foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [$block findNet [string map {\\ {}} $name]]
+      # The report writes a name as the database holds it, escaped brackets and all.
+      set net [$block findNet $name]
       if {$net ne "NULL" && [lsearch -exact $nets $net] < 0 && [$net getSigType] ni {POWER GROUND}} {
         lappend nets $net
       }
