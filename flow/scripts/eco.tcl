@@ -334,6 +334,62 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 819 "[expr {[llength $trunk_nets] / 2}] trunk nets held as special wires"
+
+# TRUNKS BESIDE REROUTED PINS
+# A held trunk wire beside a pin of a rerouted net can leave that pin no access: two Metal2
+# spacing markers stayed between _11784_ and a bank clock trunk at a pin of _15386_ in the
+# release 1.2 run's partition. A trunk with a wire within 3 um of such a pin is therefore
+# released and routed again with the touched nets, with its rule. The router must know it
+# from its first pass, since a net made ordinary between passes stops it (DRT-0053). The
+# trunk stage routes every trunk again anyway.
+set margin [expr {3 * [$block getDbUnitsPerMicron]}]
+set changed_boxes {}
+foreach name $rerouted {
+  foreach iterm [[$block findNet $name] getITerms] {
+    set box [$iterm getBBox]
+    lappend changed_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+set held {}
+set released {}
+foreach {net copy} $trunk_nets {
+  set near 0
+  foreach swire [$net getSWires] {
+    foreach wire_box [$swire getWires] {
+      foreach changed $changed_boxes {
+        lassign $changed x0 y0 x1 y1
+        if {[$wire_box xMax] >= $x0 && [$wire_box xMin] <= $x1 \
+              && [$wire_box yMax] >= $y0 && [$wire_box yMin] <= $y1} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        break
+      }
+    }
+    if {$near} {
+      break
+    }
+  }
+  if {!$near} {
+    lappend held $net $copy
+    continue
+  }
+  $net destroySWires
+  $net clearSpecial
+  odb::dbWire_destroy $copy
+  odb::dbWire_destroy [$net getWire]
+  grt::add_net_to_route $net
+  lappend released [$net getName]
+}
+set trunk_nets $held
+if {[llength $released] > 0} {
+  # Only the added nets are routed globally.
+  global_route -allow_congestion
+}
+utl::info FLW 826 "[llength $released] trunk nets beside rerouted pins released: [lrange $released 0 9]"
 set route_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
 set route_args [list -output_drc $route_drc -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
@@ -343,11 +399,7 @@ timed detailed_route {
 }
 
 # MARKER NETS
-# With the trunks held, the router can leave a spacing marker between a rerouted signal net
-# and a trunk wire that it may not move (two on Metal2 beside a bank clock trunk in the
-# release 1.2 run's partition, which stayed when the signal net alone was routed again). The
-# nets of each marker, a trunk among them, are routed again from fresh guides, at most twice.
-# A trunk routed here keeps its rule, and the trunk stage routes every trunk again anyway.
+# The signal nets of any marker left are routed again from fresh guides, at most twice.
 proc marker_nets {report} {
   set block [ord::get_db_block]
   set nets {}
@@ -380,12 +432,8 @@ timed marker_nets {
     # Incremental global routing gives a net whose wire alone was destroyed no guides, so
     # the nets are added to a plain global route, which routes only them.
     foreach net $nets {
-      set index [lsearch -exact $trunk_nets $net]
-      if {$index >= 0 && $index % 2 == 0} {
-        $net destroySWires
-        $net clearSpecial
-        odb::dbWire_destroy [lindex $trunk_nets [expr {$index + 1}]]
-        set trunk_nets [lreplace $trunk_nets $index [expr {$index + 1}]]
+      if {[$net isSpecial]} {
+        continue
       }
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
