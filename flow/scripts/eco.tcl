@@ -334,117 +334,12 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 819 "[expr {[llength $trunk_nets] / 2}] trunk nets held as special wires"
-
-# TRUNKS BESIDE REROUTED PINS
-# A held trunk wire beside a pin of a rerouted net can leave that pin no access: two Metal2
-# spacing markers stayed between _11784_ and a bank clock trunk at a pin of _15386_ in the
-# release 1.2 run's partition. A trunk with a wire within 3 um of such a pin is therefore
-# released and routed again with the touched nets, with its rule. The router must know it
-# from its first pass, since a net made ordinary between passes stops it (DRT-0053). The
-# trunk stage routes every trunk again anyway.
-set margin [expr {3 * [$block getDbUnitsPerMicron]}]
-set changed_boxes {}
-foreach name $rerouted {
-  foreach iterm [[$block findNet $name] getITerms] {
-    set box [$iterm getBBox]
-    lappend changed_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-  }
-}
-set held {}
-set released {}
-foreach {net copy} $trunk_nets {
-  set near 0
-  foreach swire [$net getSWires] {
-    foreach wire_box [$swire getWires] {
-      foreach changed $changed_boxes {
-        lassign $changed x0 y0 x1 y1
-        if {[$wire_box xMax] >= $x0 && [$wire_box xMin] <= $x1 \
-              && [$wire_box yMax] >= $y0 && [$wire_box yMin] <= $y1} {
-          set near 1
-          break
-        }
-      }
-      if {$near} {
-        break
-      }
-    }
-    if {$near} {
-      break
-    }
-  }
-  if {!$near} {
-    lappend held $net $copy
-    continue
-  }
-  $net destroySWires
-  $net clearSpecial
-  odb::dbWire_destroy $copy
-  odb::dbWire_destroy [$net getWire]
-  grt::add_net_to_route $net
-  lappend released [$net getName]
-}
-set trunk_nets $held
-if {[llength $released] > 0} {
-  # Only the added nets are routed globally.
-  global_route -allow_congestion
-}
-utl::info FLW 826 "[llength $released] trunk nets beside rerouted pins released: [lrange $released 0 9]"
 set route_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
 set route_args [list -output_drc $route_drc -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
 timed detailed_route {
   detailed_route {*}$route_args
-}
-
-# MARKER NETS
-# The signal nets of any marker left are routed again from fresh guides, at most twice.
-proc marker_nets {report} {
-  set block [ord::get_db_block]
-  set nets {}
-  set stream [open $report]
-  foreach line [split [read $stream] \n] {
-    if {![regexp {^\s*srcs:} $line]} {
-      continue
-    }
-    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-      # The report writes a name as the database holds it, escaped brackets and all.
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [lsearch -exact $nets $net] < 0 && [$net getSigType] ni {POWER GROUND}} {
-        lappend nets $net
-      }
-    }
-  }
-  close $stream
-  return $nets
-}
-
-set marker_rounds 0
-timed marker_nets {
-  while {$marker_rounds < 2} {
-    set nets [marker_nets $route_drc]
-    if {[llength $nets] == 0} {
-      break
-    }
-    utl::info FLW 825 "marker round [expr {$marker_rounds + 1}]: [llength $nets] nets routed\
-      again: [lrange [lmap net $nets {$net getName}] 0 9]"
-    # Incremental global routing gives a net whose wire alone was destroyed no guides, so
-    # the nets are added to a plain global route, which routes only them.
-    foreach net $nets {
-      if {[$net isSpecial]} {
-        continue
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      $net clearGuides
-      grt::add_net_to_route $net
-    }
-    global_route -allow_congestion
-    detailed_route {*}$route_args
-    incr marker_rounds
-  }
 }
 
 # ANTENNAS
@@ -531,8 +426,40 @@ if {![file exists $route_drc]} {
   utl::error FLW 818 "the detailed router wrote no violation report"
 }
 set stream [open $route_drc]
-set markers [llength [regexp -all -inline -line {^\s*violation type:} [read $stream]]]
+set report_text [read $stream]
 close $stream
+set markers [llength [regexp -all -inline -line {^\s*violation type:} $report_text]]
+
+# The router judges the held trunks by their special-wire copies, so any marker it leaves is
+# checked again on the restored wires over the markers' area. The partition's ECO in the
+# release 1.2 run left one between a trunk and _11784_, a net that it did not touch, and the
+# routed database before the ECO is clean there.
+if {$markers > 0} {
+  set unit [$block getDbUnitsPerMicron]
+  set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report_text]
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  foreach {match bx0 by0 bx1 by1} $boxes {
+    set x0 [expr {min($x0, $bx0)}]
+    set y0 [expr {min($y0, $by0)}]
+    set x1 [expr {max($x1, $bx1)}]
+    set y1 [expr {max($y1, $by1)}]
+  }
+  set marker_check $::env(REPORTS_DIR)/eco_marker_check.rpt
+  file delete -force $marker_check
+  ::drt::check_drc -box [list [expr {int(($x0 - 5) * $unit)}] [expr {int(($y0 - 5) * $unit)}] \
+    [expr {int(($x1 + 5) * $unit)}] [expr {int(($y1 + 5) * $unit)}]] -output_file $marker_check
+  if {![file exists $marker_check]} {
+    utl::error FLW 827 "the check of the router's markers wrote no report"
+  }
+  set stream [open $marker_check]
+  set confirmed [llength [regexp -all -inline -line {^\s*violation type:} [read $stream]]]
+  close $stream
+  utl::info FLW 827 "$markers router markers, $confirmed of them on the restored wires"
+  set markers $confirmed
+}
 timed trace_nets {
   set open_nets {}
   foreach net [$block getNets] {
