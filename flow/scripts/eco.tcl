@@ -455,10 +455,30 @@ if {$markers > 0} {
     utl::error FLW 827 "the check of the router's markers wrote no report"
   }
   set stream [open $marker_check]
-  set confirmed [llength [regexp -all -inline -line {^\s*violation type:} [read $stream]]]
+  set check_text [read $stream]
   close $stream
-  utl::info FLW 827 "$markers router markers, $confirmed of them on the restored wires"
-  set markers $confirmed
+  set confirmed [llength [regexp -all -inline -line {^\s*violation type:} $check_text]]
+
+  # A marker against a trunk is left to the trunk stage, which routes every trunk again
+  # around the other nets and fails on any marker it leaves. In the release 1.2 run the
+  # router moved _11784_ beside a trunk wire whose copy it had read narrower than the wire.
+  set to_trunk_stage 0
+  foreach line [split $check_text \n] {
+    if {![regexp {^\s*srcs:} $line]} {
+      continue
+    }
+    set trunk 0
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+        set trunk 1
+      }
+    }
+    incr to_trunk_stage $trunk
+  }
+  utl::info FLW 827 "$markers router markers, $confirmed of them on the restored wires,\
+    $to_trunk_stage against a trunk and left to the trunk stage"
+  set markers [expr {$confirmed - $to_trunk_stage}]
 }
 timed trace_nets {
   set open_nets {}
