@@ -324,7 +324,7 @@ testbench, run by the sign-off bench check of ``lrp_top``
        cycle, about 6 uW each, while most loaded on few cycles (data activity
        under 0.1).
      - major
-     - 11 more clock gates in each partition and 15 at the top, each a
+     - 11 more clock gates in each partition and 13 at the top, each a
        ``lib_clock_gate`` whose enable is the group's load condition.
      - The bench, coverage and mutants of ``signoff run`` at both levels;
        ``make scan-shift-LEVEL`` and ``make xcheck``

@@ -751,10 +751,10 @@ Register groups that load on few cycles are clocked through a clock gate
 has 31 gates: one for each of the 20 profile banks, and 11 for the segment
 sums, read-back and segment bit lists, the SRAM write data, the demodulator
 records, the profile lane operands and results, and the first-path bins and
-maxima. The top has 15, on the scheduler's evaluation, wait, run,
+maxima. The top has 13, on the scheduler's evaluation, wait, run,
 configuration and sequence registers, the key and next words, the keystream
-read data, the profile capture's write and reply data, the combiner's inputs,
-antenna values and products, and the timestamp's decision and result.
+read data, the profile capture's write and reply data, and the combiner's
+inputs, antenna values and products.
 
 Each partition builds its own tree from its pin. The profile banks' registers
 follow their bit columns across the whole core, so a single gate would root a

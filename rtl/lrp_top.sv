@@ -513,7 +513,6 @@ module lrp_top #(
   top_timestamp u_timestamp (
     .clk                       (clk),
     .rst_n                     (rst_main_n),
-    .scan_en                   (scan_en),
     .frame_decide              (frame_decide),
     .frame_underrun            (frame_underrun),
     .mask                      (run_mask),

@@ -2,7 +2,6 @@
 module top_timestamp (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic            scan_en,
   input  logic            frame_decide,
   input  logic            frame_underrun,
   input  logic [3:0]      mask,
@@ -75,33 +74,20 @@ module top_timestamp (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       decided <= 1'b0;
-    end else begin
-      decided <= frame_decide;
-    end
-  end
-
-  logic decided_clk;
-
-  lib_clock_gate u_decided_gate (
-    .clk       (clk),
-    .enable    (frame_decide),
-    .scan_en   (scan_en),
-    .gated_clk (decided_clk)
-  );
-
-  always_ff @(posedge decided_clk or negedge rst_n) begin
-    if (!rst_n) begin
       decided_accept <= 1'b0;
       decided_reasons <= '0;
       decided_antenna <= '0;
       decided_bin <= '0;
       in_use <= '0;
     end else begin
-      decided_accept <= reasons == '0;
-      decided_reasons <= reasons;
-      decided_antenna <= first_index;
-      decided_bin <= path_bin[first_index];
-      in_use <= use_now;
+      decided <= frame_decide;
+      if (frame_decide) begin
+        decided_accept <= reasons == '0;
+        decided_reasons <= reasons;
+        decided_antenna <= first_index;
+        decided_bin <= path_bin[first_index];
+        in_use <= use_now;
+      end
     end
   end
 
@@ -109,31 +95,18 @@ module top_timestamp (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rng_valid <= 1'b0;
-    end else begin
-      rng_valid <= decided;
-    end
-  end
-
-  logic result_clk;
-
-  lib_clock_gate u_result_gate (
-    .clk       (clk),
-    .enable    (decided),
-    .scan_en   (scan_en),
-    .gated_clk (result_clk)
-  );
-
-  always_ff @(posedge result_clk or negedge rst_n) begin
-    if (!rst_n) begin
       rng_accept <= 1'b0;
       rng_timestamp <= '0;
       rng_antenna <= '0;
       rng_reason <= '0;
     end else begin
-      rng_accept <= decided_accept;
-      rng_reason <= decided_reasons;
-      rng_antenna <= decided_accept ? decided_antenna : 2'd0;
-      rng_timestamp <= decided_accept ? timestamp_base + {33'd0, decided_bin} : '0;
+      rng_valid <= decided;
+      if (decided) begin
+        rng_accept <= decided_accept;
+        rng_reason <= decided_reasons;
+        rng_antenna <= decided_accept ? decided_antenna : 2'd0;
+        rng_timestamp <= decided_accept ? timestamp_base + {33'd0, decided_bin} : '0;
+      end
     end
   end
 
