@@ -226,8 +226,16 @@ report_corners upsized
 # Nets the resizer edits are estimated from global routes until the final extraction, which
 # read 0.09 ns less setup slack on them than the estimate in the partition's first round.
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.05}]
+# The resizer can stop where an incremental global route reaches only some of a net's pins
+# (RSZ-0074, in the top's second round of 1.1 and of 1.2). The moves it made until then are
+# kept, and hold repair, routing and the fresh extraction follow as usual.
 timed repair_setup {
-  repair_timing -setup -setup_margin $setup_margin -verbose
+  if {[catch {repair_timing -setup -setup_margin $setup_margin -verbose} message]} {
+    if {![string match *RSZ-0074* $message]} {
+      error $message
+    }
+    utl::warn FLW 828 "setup repair stopped, its moves so far kept: $message"
+  }
 }
 set hold_margin 0.05
 timed repair_hold {
