@@ -12,7 +12,8 @@ release 1.0 after its hand-off, and H8 and H9 faults of release 1.1's first run,
 each fixed in release 1.1. H10, found in the release 1.1 run, is open. W1 to W8
 are the items of the release 1.2 power recovery, and P1 to P5 the findings of
 the review of its plan, which read it against the requirements and the 1.1
-design.
+design. R12-1 to R12-4 were found in the release 1.2 run; R12-1 and R12-2 are
+open.
 
 The specification carries every fix. The tests named below are runs of the
 testbench, run by the sign-off bench check of ``lrp_top``
@@ -397,3 +398,40 @@ testbench, run by the sign-off bench check of ``lrp_top``
        fraction beside each figure.
      - runs/power_1_2.rst, ``power`` of ``signoff run`` in the release 1.2
        run
+   * - R12-1
+     - The top's run registers sit behind a clock gate and are clocked 0.26 ns
+       after the ungated timestamp registers at aged, and the 40-bit timestamp
+       add between them misses aged setup by 0.100 ns; the ECO's second round
+       stopped on RSZ-0074.
+     - serious
+     - Open: take ``run_timestamp_base`` off its gate or delay the capture
+       leaves, then build the top again. Listed in signoff/pending.
+     - ``slack`` of ``signoff run --release signoff/lrp_top.toml`` in the
+       release 1.2 run
+   * - R12-2
+     - The top's tree delay measured the partitions' side once; six delay
+       buffers moved the port net's load, and the top's registers ended
+       0.17 ns after the partitions' at aged.
+     - minor
+     - Open: measure both sides after every buffer. Skew through the hierarchy
+       stays at 0.513 ns against 0.7.
+     - FLW-0963 of the top's tree stage and ``make flat-checks`` in the
+       release 1.2 run
+   * - R12-3
+     - In gate-level simulation a gated register whose enable is low through
+       reset sees no edge while the bench holds ``rst_n`` low from time 0, and
+       keeps its random start value; the timestamp's outputs showed it.
+     - serious
+     - The timestamp's registers went back on the ungated clock. No other
+       gated group is seen at the ports during reset.
+     - ``gatesim`` of ``signoff run`` at both levels in the release 1.2 run
+   * - R12-4
+     - With ``sg13g2_buf_4`` leaves a long rerouted trunk broke the antenna
+       rule at a leaf's input (515 against 200), and the ECO's router left a
+       marker beside a held trunk's copy.
+     - serious
+     - Trunk sinks of long nets get a diode after the tree (top), and the ECO
+       leaves a marker against a trunk to the trunk stage.
+     - ``make trunk-LEVEL``, ``make metal-only-LEVEL`` and ``antenna`` of
+       ``signoff run`` in the release 1.2 run
+

@@ -12,6 +12,9 @@ on TopMetal2. Ports, registers and result formats are specified in the
 interface document (*Bateleur-LRP interface*), and these notes give what the
 chip must provide around the block.
 
+The power, clock insertion and IR drop figures of release 1.2 (``runs/release_1_2.rst``) are
+given beside release 1.1's below. Release 1.2's top misses aged setup on one path group and is
+not signed off, so the hand-off stays release 1.1's, and every other figure is that release's.
 Figures are taken from the release 1.1 run (a79fda1, ``runs/release_1_1.rst``),
 one ``make -j2 signoff`` in a clean clone of commit a79fda1 with ``build/``
 linked to an empty folder, followed there by ``make handoff``, and each names
@@ -165,6 +168,39 @@ should clock the flops that exchange data with the block at that arrival.
      - 0.890
      - 0.619
      - release 1.1 run (a79fda1)
+
+In release 1.2 both levels build their trees from ``sg13g2_buf_4`` leaves and
+``sg13g2_buf_8`` above, and the top's tree waits for the partitions' with six
+delay buffers, so every insertion grew by about 0.3 ns at slow:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 13 13 13 13 14
+
+   * - Insertion delay (ns)
+     - slow
+     - aged
+     - typical
+     - fast
+     - Run
+   * - ``clk`` pin to the top's registers, mean
+     - 2.855
+     - 3.130
+     - 1.787
+     - 1.203
+     - release 1.2 run
+   * - Partition ``clk`` pin to its registers, mean
+     - 1.877
+     - 2.058
+     - 1.172
+     - 0.783
+     - release 1.2 run
+   * - ``ring_clk`` pin to its registers, mean
+     - 1.416
+     - 1.552
+     - 0.886
+     - 0.598
+     - release 1.2 run
 
 The means are sign-off's clock arrival figures, which count the
 ``sg13g2_buf_4`` that the SDC puts on every input. The partition pin arrivals
@@ -361,6 +397,11 @@ ring's loop. Packets for other node ids pass through unchanged.
 Power
 =====
 
+The block's workload power at the typical corner is 169.6 mW in release 1.1,
+35.3 mW in each partition, and 73.3 mW in release 1.2, 15.5 mW in each
+partition and 11.2 mW in the top's own cells (sign-off's power check over the
+``workload`` bench run, release 1.1 and 1.2 runs).
+
 The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V nominal, and no
 other supply pin. Its pins are the TopMetal2 straps of the top's grid, which
 run east to west across the whole core and over the partitions. The grids
@@ -411,7 +452,9 @@ them. We estimate that drop from the workload power of the release 1.1 run
 of a rail. A strap of 4,246.56 um at 0.0145 ohm per square is 12.8 ohm end to
 end, and drops about 6.5 mV (0.54%) at its middle when fed at both ends, or
 about 26 mV (2.2%) at its far end when fed at one. The chip should therefore
-feed both ends of every strap.
+feed both ends of every strap. At release 1.2's 73.3 mW (about 61 mA) the
+same straps drop about 2.8 mV (0.23%) at their middle and 11 mV (0.94%) at a
+far end.
 
 .. list-table::
    :header-rows: 1
@@ -429,6 +472,15 @@ feed both ends of every strap.
    * - Sum at the partitions' supply pins
      - 0.061% (``VDD``), 0.080% (``VSS``)
      - ``make ir-sum``, release 1.1 run (a79fda1)
+   * - Partition, worst rail
+     - 0.019% (0.23 mV)
+     - release 1.2 run
+   * - Top, worst rail
+     - 0.027% (0.33 mV)
+     - release 1.2 run
+   * - Sum at the partitions' supply pins
+     - 0.035% (``VDD``), 0.046% (``VSS``)
+     - ``make ir-sum``, release 1.2 run
 
 
 Keep-outs and routing layers

@@ -56,6 +56,43 @@ lrp_top survivors:
   ``phase``: in the idle phase every branch keeps it idle, so we read it as
   equivalent; the prover did not decide it within its time.
 
+Release 1.2
+-----------
+
+The clock gates of release 1.2 changed the RTL, so the draw of 30 and 20 mutants changed too.
+``signoff run --only lock,design,bench,coverage,mutants`` on the release 1.2 RTL (the
+partition in the CI run of 67f1c27, the top on 65cfcfe in a run of its own):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All (at least 85%)
+     - Control (at least 70%)
+   * - lrp_rx
+     - 27 of 30 (90%)
+     - 17 of 20 (85%)
+   * - lrp_top
+     - 30 of 30 (100%), 2 more proved equivalent
+     - 15 of 20 (75%), 2 more proved equivalent
+
+The partition's survivors are those above, ``deciding``, ``slot_wait``, ``fetch_valid``,
+``read_en`` and ``record_pos`` in ``segment_done``, and one new in the draw:
+
+- ``rx_profile.sv`` ``write_valid`` never reset: it is loaded on every edge from
+  ``group_preamble``, which is in reset, so the first edge of a reset clears it, and the bench
+  clocks through every reset.
+
+None of the survivors is in a gated register or a gate's enable. A mutant that holds a gate's
+enable high changes the function, because the gated register has no enable of its own.
+
+The top's control survivors are ``words_left``, ``ring_ready_copy``, ``arm_post`` and
+``phase != PHASE_IDLE`` from the list above, and one new in the draw:
+
+- ``rx_segment.sv`` ``read_addr`` never reset, in ``u_rx1``: it is set to 0 at every frame
+  start and at the start of every read-back, and drives the SRAM address only while a
+  read-back runs.
+
 Answered later
 --------------
 

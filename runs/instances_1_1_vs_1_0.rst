@@ -7,7 +7,9 @@ instances of these layouts with flow/scripts/instance_compare.py, which lists in
 added, removed, with another master, moved or turned, and leaves out ``sg13g2_fill_*`` and
 ``sg13g2_decap_*``. It also counts the nets whose connections or routed length differ.
 
-Release 1.0's databases were no longer on disk, so 1.0 against 1.1 was not run. We compared
+Release 1.0's databases were no longer on disk, so 1.0 against 1.1 was not run. A rebuild of
+1.0 (f7f8171) was started beside the release 1.2 work and stopped in its partition's ECO, to
+leave the cores to the release 1.2 run. We compared
 the stages of the release 1.1 run (a79fda1) instead, ECO against trunk at both levels and
 base against ECO to show what the ECO changed::
 

@@ -285,3 +285,58 @@ router's own checker.
      - n/a (deck stopped)
      - 4,266.72 x 2,131.92
      - final_run.rst
+   * - tree trials
+     - ef70879
+     - lrp_rx
+     - clock tree on the 1.1 placement, nine buffer lists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 934.08 x 1,122.66
+     - power_1_2.rst
+   * - gated trials
+     - f2e0970
+     - lrp_rx
+     - clock tree of the gated netlist, three gate subtree forms
+     - +0.590 (placed) / -0.000 (placed)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 934.08 x 1,122.66
+     - power_1_2.rst
+   * - top trial
+     - d136f8a
+     - lrp_top
+     - trunk stage against the 1.1 partition views
+     - +0.611 / +0.168 (ECO)
+     - n/a
+     - +0.060
+     - 0
+     - 0
+     - 4,266.72 x 2,131.92
+     - release_1_2.rst
+   * - release 1.2
+     - e5d316f to 14d3d25
+     - lrp_rx
+     - sign-off, SIGNOFF PASS
+     - +0.841 / +0.259 (sign-off)
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 934.08 x 1,122.66
+     - release_1_2.rst
+   * - release 1.2
+     - 65cfcfe to 14d3d25
+     - lrp_top
+     - sign-off, SIGNOFF FAIL on aged setup alone
+     - +0.315 / -0.100 (sign-off)
+     - -0.100
+     - +0.043
+     - 0
+     - 0
+     - 4,266.72 x 2,131.92
+     - release_1_2.rst
