@@ -148,7 +148,9 @@ specification's Clocking section lists them). The gate's enable is the group's o
 condition, so the register has no enable of its own inside the gated block, and a mutant
 that holds the enable high changes the function. Groups below about 16 flops, and
 groups whose load condition we could not show complete (the combiner's path bin and sums,
-which follow the partitions' own frame start), stay on the ungated tree. The SRAM read-data
+which follow the partitions' own frame start), stay on the ungated tree. The timestamp's decision and
+result registers stay on the ungated clock, since the gate-level runs showed them unreset
+through reset behind a gate (runs/release_1_2.rst, Timestamp registers). The SRAM read-data
 registers of ``u_segment.u_memory`` stay ungated too: they load on every read, and a gate
 there would put a new enable on the partition's closest setup path for 0.7 mW.
 
