@@ -328,8 +328,8 @@ period.
 
 ``ks_ready`` is launched from a flop and does not depend on ``ks_valid`` in
 the same cycle, so the security engine may wait for it before raising
-``ks_valid``. It is low in every cycle in which the block reads its keystream
-buffer.
+``ks_valid``. It is low in every cycle in which the block reads a keystream
+word. A frame reads no more words after its underrun.
 
 Each sample bit is buffered by an ``sg13g2_buf_2`` next to its pin, so a
 sample pin presents at most 5.1 fF at slow (release 1.1 run (a79fda1) Liberty view).

@@ -331,8 +331,9 @@ Ranging result
 
 ``rng_valid`` is high for one cycle per started frame, in the cycle after the
 edge at which the timer becomes ``E = T_last + 10``. The other ``rng_*``
-outputs are valid with it and hold until the next result. ``rng_valid`` is low
-during a main reset and until the first result after it.
+outputs are valid with it and hold until the next result. A main reset clears
+them to 0. ``rng_valid`` is low during a main reset and until the first result
+after it.
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +405,8 @@ A word is transferred at a ``clk`` edge at which ``ks_valid`` and ``ks_ready``
 are both high. ``ks_ready`` comes from a flop and does not depend on
 ``ks_valid`` in the same cycle, because the two 3.6 ns budgets add up to more
 than the period. ``ks_ready`` is high when the buffer has a free slot and
-both domains are out of reset, and it is low in every scheduled read cycle.
+both domains are out of reset. It is low in every cycle in which a word is
+read. A frame reads no more words after its underrun.
 
 Word s of a frame supplies the keyed bits of payload pulses 64s to 64s + 63,
 bit i to pulse 64s + i. Words are taken in order and every frame uses L/64 of
@@ -589,7 +591,7 @@ and unlisted addresses read 0. Reset values are those after a ring reset.
      - ``LOG_DATA``
      - R
      - 0
-     - Log word at ``LOG_ADDR``
+     - Log word at ``LOG_ADDR``, read at the ``LOG_ADDR`` write and held
    * - 0x17
      - ``CAP_ADDR``
      - RW
@@ -616,20 +618,28 @@ Side effects
 * ``ARM`` (with ``READY`` 1 and ``ARM_BUSY`` 0) copies the configuration
   registers to a held set, sets ``ARM_BUSY`` and clears ``DONE``. The other
   ``ARM_RESULT`` fields and ``ARM_TIME`` keep the previous verdict. The main
-  domain sends the verdict 20 ``clk`` cycles after it takes the arm. When
-  the verdict reaches the ring, ``ARM_BUSY`` clears, ``ARM_RESULT`` and
-  ``ARM_TIME`` are updated and ``DONE`` is set. Writes to the configuration
-  registers after the arm affect only the next arm.
-* ``FLUSH`` is posted to the main domain and takes effect there within a few
-  ``clk`` cycles.
+  domain takes the arm at the fifth or sixth ``clk`` edge after the
+  ``ring_clk`` edge at which the write takes effect, and sends the verdict
+  20 ``clk`` cycles later, in the cycle in which the timer is
+  ``ARM_TIME + 20``. At the fourth or fifth ``ring_clk`` edge after the end
+  of that cycle, ``ARM_BUSY`` clears, ``ARM_RESULT`` and ``ARM_TIME`` are
+  updated and ``DONE`` is set. Writes to the configuration registers after
+  the arm affect only the next arm.
+* ``FLUSH`` is posted to the main domain and takes effect there at the fifth
+  or sixth ``clk`` edge after the ``ring_clk`` edge at which the write takes
+  effect.
 * A write of ``LOG_ADDR`` starts a read of that word on port B of the log in
   the next ring cycle. ``LOG_DATA`` reads 0 from the edge at which the write
   takes effect, and holds the new word from the third ring edge after the
-  edge that samples byte 5 of the write.
+  edge that samples byte 5 of the write. A later write of that log word does
+  not change ``LOG_DATA``.
 * A write of ``CAP_ADDR`` (with ``READY`` 1 and ``CAP_BUSY`` 0) posts a read
   of that capture word, clears ``CAP_READY`` and sets ``CAP_BUSY``. When the
   word returns, ``CAP_DATA`` takes it, ``CAP_READY`` is set and ``CAP_BUSY``
-  cleared.
+  cleared. At the functional clocks this is by the fifth ``ring_clk`` edge
+  after the write takes effect. A request that meets a capture copy waits up
+  to 263 ``clk`` cycles more and completes within 43 ``ring_clk`` cycles
+  after the write.
 
 The usual sequence is to write the configuration registers, write ``ARM``,
 poll ``ARM_RESULT`` until ``DONE`` is 1, then read ``ARM_TIME``.
@@ -721,7 +731,9 @@ Result log
 The log holds four words per result, result n (counted from 0 since the last
 main reset) at word addresses ``4*(n mod 64) + w``. It keeps the last 64
 results. ``LOG_WPTR`` counts the words written, modulo 256. Words are written
-in address order, and a word is complete once the pointer has passed it.
+in address order, and a word is complete once the pointer has passed it. At
+the functional clocks the pointer has passed a result's four words by the
+fourth ``ring_clk`` edge after ``rng_valid`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -817,9 +829,10 @@ Requests that meet
        arrive after the flush, and a missing one is an underrun.
    * - ``FLUSH`` near a keystream transfer
      - A word accepted at the same ``clk`` edge as the flush is dropped. The
-       flush lands a few ``clk`` cycles after the ring write, so seen from
-       the ring a word sent around that time is either kept or dropped.
-   * - Keystream transfer and scheduled read in the same cycle
+       flush takes effect at the fifth or sixth ``clk`` edge after the ring
+       write takes effect, so seen from the ring a word sent around that time
+       is either kept or dropped.
+   * - Keystream transfer and keystream read in the same cycle
      - Cannot happen. ``ks_ready`` is low in the read cycle and the sender
        holds its word. A word transferred at the edge before the read cycle
        counts for that read.
@@ -838,8 +851,9 @@ Requests that meet
      - The read returns the new word when its byte 1 is sampled at least 4
        ring edges after byte 5 of the write, which needs two idle ring
        cycles between the packets. With a single idle cycle it returns 0.
-   * - ``LOG_DATA`` read of the word that the main domain is writing
-     - Undefined. A word is complete once ``LOG_WPTR`` has passed it.
+   * - ``LOG_ADDR`` write of the word that the main domain is writing
+     - ``LOG_DATA`` is undefined. A word is complete once ``LOG_WPTR`` has
+       passed it.
    * - Verdict arriving while ``ARM_RESULT`` is being read
      - The four bytes come from one value, old or new
    * - Ring read of main-domain state during a main reset
@@ -920,6 +934,10 @@ main reset, and arm, flush and capture requests are not posted while
   ``ring_rx_valid`` through the reset with a flop that has no reset.
 * ``READY`` rises within 6 ring cycles after ``rst_n`` rises, and an arm can
   follow at once.
+* After ``ring_rst_n`` rises, ``READY`` is 1 from the fourth ``ring_clk``
+  edge if the main domain is out of reset.
 * The timer is 1 at the third ``clk`` edge after ``rst_n`` rises.
-* ``ks_ready`` rises once both domains are out of reset as seen in the
-  ``clk`` domain.
+* ``ks_ready`` rises at the sixth or seventh ``clk`` edge after ``rst_n``
+  rises, and at the fourth or fifth ``clk`` edge after the ring domain leaves
+  reset, each time if the other domain is out of reset and the buffer has a
+  free slot.

@@ -521,10 +521,11 @@ Keystream
 * ``FLUSH`` empties the FIFO and clears the count of words still to drop. A
   word accepted at the same edge as the flush is dropped.
 
-The SRAM has one port, and a write must not meet a scheduled read. To avoid
-it, ``ks_ready`` is low in every scheduled read cycle. It comes from a flop
-that is cleared at the edge before the read cycle. A word transferred at that
-edge is written before the read and counts for it.
+The SRAM has one port, and a write must not meet a read. To avoid it,
+``ks_ready`` is low in every cycle in which a word is read. It comes from a
+flop that is cleared at the edge before the read cycle. A word transferred at
+that edge is written before the read and counts for it. A frame reads no more
+words after its underrun.
 
 
 Latency
