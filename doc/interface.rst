@@ -877,7 +877,8 @@ Main reset alone
   ``ks_ready`` is low.
 * The partitions are reset. A capture copy in progress stops.
 * The log write pointer and the result count n return to 0. The log and
-  capture SRAMs keep their content.
+  capture SRAMs keep their content. A log or capture write that the reset
+  meets is done at its own address or not at all, and no other word changes.
 * On the ring side, ``READY`` reads 0 until the main domain is out of reset,
   ``ARM_BUSY`` and ``CAP_BUSY`` clear and the handshake halves are cleared.
   An arm or capture request in flight is dropped. ``DONE`` then reads 0,

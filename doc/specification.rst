@@ -503,6 +503,13 @@ The result log holds four words per result for the last 64 results, written
 on port A (``clk``) and read on port B (``ring_clk``). Its write pointer
 crosses to the ring domain in Gray code.
 
+The log and the capture SRAM keep their content through a main reset, so
+every input of the log's port A and of the capture macro changes only at
+``clk`` edges. The registers that drive them clear synchronously on the
+main reset, and the log word is registered in the cycle before its write,
+from ``rng_*`` and the snapshot, which clear asynchronously or not at all.
+A write that the reset meets is then done at its own address or not at all.
+
 Keystream
 ---------
 
@@ -752,10 +759,12 @@ Register groups that load on few cycles are clocked through a clock gate
 has 31 gates: one for each of the 20 profile banks, and 11 for the segment
 sums, read-back and segment bit lists, the SRAM write data, the demodulator
 records, the profile lane operands and results, and the first-path bins and
-maxima. The top has 13, on the scheduler's evaluation, wait, run,
+maxima. The top has 14, on the scheduler's evaluation, wait, run,
 configuration and sequence registers, the key and next words, the keystream
-read data, the profile capture's write and reply data, and the combiner's
-inputs, antenna values and products.
+read data, the profile capture's write and reply data, the result log's
+word, and the combiner's inputs, antenna values and products. The run
+timestamp base stays on the free clock, like the timestamp registers that
+its add feeds.
 
 Each partition builds its own tree from its pin. The profile banks' registers
 follow their bit columns across the whole core, so a single gate would root a

@@ -556,6 +556,7 @@ module lrp_top #(
   top_result_log u_result_log (
     .clk            (clk),
     .rst_n          (rst_main_n),
+    .scan_en        (scan_en),
     .rng_valid      (rng_valid),
     .rng_accept     (rng_accept),
     .rng_reason     (rng_reason),

@@ -87,23 +87,30 @@ module top_profile_capture #(
 
   assign copy_busy = copy_issue || (issue_pipe != '0) || ram_write || path_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The capture keeps its content through a main reset, so the registers that drive the
+  // macro clear synchronously and its inputs change only at clk edges.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       ram_read <= 1'b0;
       ram_write <= 1'b0;
       ram_address <= '0;
-      copy_index <= '0;
     end else begin
       ram_read <= 1'b0;
       ram_write <= issue_pipe[4];
       if (issue_pipe[4]) begin
         ram_address <= copy_index;
-        copy_index <= copy_index + 8'd1;
       end else if (pending && !copy_busy && (read_pipe == '0) && !ram_read) begin
         ram_read <= 1'b1;
         ram_address <= pending_address;
       end
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      copy_index <= '0;
+    else if (issue_pipe[4])
+      copy_index <= copy_index + 8'd1;
   end
 
   // Write data has no reset, since it is loaded at the same edge as ram_write.

@@ -2,6 +2,7 @@
 module top_result_log (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   input  logic            rng_valid,
   input  logic            rng_accept,
@@ -24,17 +25,13 @@ module top_result_log (
 
   // SNAPSHOT
   // The next frame can clear the partitions and counters right after rng_valid, so the
-  // fields that are not held on rng_* are copied in that cycle.
-  logic [3:0]      found_copy;
-  logic [3:0]      gap_copy;
+  // fields of words 2 and 3 that are not held on rng_* are copied in that cycle.
   logic [3:0][6:0] bin_copy;
   logic [11:0]     mismatch_copy;
   logic [11:0]     fail_copy;
 
   always_ff @(posedge clk) begin
     if (rng_valid) begin
-      found_copy <= path_found;
-      gap_copy <= path_gap;
       bin_copy <= path_bin;
       mismatch_copy <= (mismatch_count > 16'd4095) ? 12'd4095 : mismatch_count[11:0];
       fail_copy <= (fail_count > 16'd4095) ? 12'd4095 : fail_count[11:0];
@@ -42,26 +39,30 @@ module top_result_log (
   end
 
   // WRITE SEQUENCE
-  logic       writing;
-  logic [7:0] write_pointer;    // words written since reset, also the next address
-  logic [7:0] result_count;
-  logic [7:0] next_pointer;
+  // The log keeps its content through a main reset, so every input of its write port
+  // changes only at clk edges: the registers that drive it clear synchronously, and the
+  // word is registered a cycle ahead of its write. rng_* and the counters clear
+  // asynchronously and are read only into registers.
+  logic        writing;
+  logic [7:0]  write_pointer;   // words written since reset, also the next address
+  logic [7:0]  result_count;
+  logic [7:0]  next_pointer;
   logic [31:0] write_word;
+  logic [31:0] next_word;
+  logic        word_clk;
 
   assign next_pointer = write_pointer + 8'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       writing <= 1'b0;
       write_pointer <= '0;
       result_count <= '0;
-      pointer_gray <= '0;
     end else begin
       if (rng_valid)
         writing <= 1'b1;
       if (writing) begin
         write_pointer <= next_pointer;
-        pointer_gray <= next_pointer ^ (next_pointer >> 1);
         if (write_pointer[1:0] == 2'd3) begin
           writing <= 1'b0;
           result_count <= result_count + 8'd1;
@@ -70,14 +71,38 @@ module top_result_log (
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      pointer_gray <= '0;
+    else if (writing)
+      pointer_gray <= next_pointer ^ (next_pointer >> 1);
+  end
+
+  // Word 0 is loaded in the rng_valid cycle, and each later word in the cycle in which the
+  // word before it is written.
   always_comb begin
-    case (write_pointer[1:0])
-      2'd0: write_word = {result_count, gap_copy, found_copy, in_use, 2'd0, rng_antenna, 1'b0,
-                          rng_reason, rng_accept};
-      2'd1: write_word = rng_timestamp[31:0];
-      2'd2: write_word = {fail_copy, mismatch_copy, rng_timestamp[39:32]};
-      default: write_word = {1'b0, bin_copy[3], 1'b0, bin_copy[2], 1'b0, bin_copy[1], 1'b0, bin_copy[0]};
-    endcase
+    if (rng_valid)
+      next_word = {result_count, path_gap, path_found, in_use, 2'd0, rng_antenna, 1'b0,
+                   rng_reason, rng_accept};
+    else begin
+      case (write_pointer[1:0])
+        2'd0: next_word = rng_timestamp[31:0];
+        2'd1: next_word = {fail_copy, mismatch_copy, rng_timestamp[39:32]};
+        default: next_word = {1'b0, bin_copy[3], 1'b0, bin_copy[2], 1'b0, bin_copy[1], 1'b0,
+                              bin_copy[0]};
+      endcase
+    end
+  end
+
+  lib_clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (rng_valid | writing),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    write_word <= next_word;
   end
 
   top_log_ram u_memory (

@@ -297,7 +297,13 @@ module top_scheduler #(
 
   always_ff @(posedge run_clk) begin
     run_end_check <= wait_end_check;
-    run_timestamp_base <= wait_timestamp_base;
+  end
+
+  // The timestamp base feeds the 40-bit add into rng_timestamp, whose registers are on the
+  // free clock. It stays on the free clock too, so that launch and capture share the tree.
+  always_ff @(posedge clk) begin
+    if (start_pipe[3])
+      run_timestamp_base <= wait_timestamp_base;
   end
 
   always_ff @(posedge run_clk or negedge rst_n) begin

@@ -142,7 +142,9 @@ utl::info FLW 994 "partition trunk built from the clk port, $removed unloaded tr
 # aged corner. The partitions' registers sit at the arrival on their clk pins plus the
 # partition's own mean insertion, which is written beside its views. Buffers go ahead of
 # whichever tree is early, the tree builder's root or the partition trunk's, one at a time
-# while each brings the two means closer by more than half its own delay.
+# while the gap is more than half the last buffer's change of it. Both sides are measured
+# again after each buffer, since one ahead of the builder's roots also takes their load off
+# the clk port's net and so speeds up the partition trunk.
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 source [file join $::env(FLOW_SCRIPTS) corner_rc.tcl]
@@ -204,17 +206,16 @@ while {$top_delays + $partition_delays < 8} {
   }
   if {$gap > 0} {
     set roots [delay_ahead $roots top_clock_delay]
-    set arrival [mean_clock_arrival clk aged]
-    set step [expr {$arrival - $top_arrival}]
-    set top_arrival $arrival
     incr top_delays
   } else {
     set partition_roots [delay_ahead $partition_roots partition_clock_delay]
-    set arrival [partition_register_arrival aged $insertion]
-    set step [expr {$arrival - $partition_arrival}]
-    set partition_arrival $arrival
     incr partition_delays
   }
+  set top_arrival [mean_clock_arrival clk aged]
+  set partition_arrival [partition_register_arrival aged $insertion]
+  set step [expr {abs($gap - ($partition_arrival - $top_arrival))}]
+  utl::info FLW 964 [format "partition registers at %.3f ns, top registers at %.3f ns after %d top and %d partition delay buffers (aged)" \
+    $partition_arrival $top_arrival $top_delays $partition_delays]
 }
 foreach corner $::env(CORNERS) {
   utl::info FLW 963 [format "%s: partition registers at %.3f ns, top registers at %.3f ns, %d top and %d partition delay buffers" \

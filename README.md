@@ -261,6 +261,7 @@ OpenROAD (with its `sta`), KLayout with its Python module, Python 3 with pytest 
 | `make flat-checks` | flat timing, skew through the hierarchy and clock-tree slew, from sign-off's netlists and SPEFs |
 | `make trunk-report-LEVEL`, `make tm2-spacing`, `make ir-sum` | the trunk report, TopMetal2 wide-line spacing, the IR-drop sum |
 | `make scan-shift-LEVEL`, `make xcheck` | scan flush through every chain, four-state reset check |
+| `tests/sram_reset.sh`, `tests/test_sram_reset.sh` | main reset between `clk` edges during log writes, capture writes and capture reads: fails when an input of the log's port A or of the capture macro changes between edges; the second runs it on `rtl/` and on two mutants with asynchronous clears |
 | `make eco-LEVEL` | the post-route ECO stage, part of `make layout` |
 | `make trunk-LEVEL` | the trunk stage on the ECO's result (trunks alone on Metal4 and Metal5, then the nets near them, slew and antenna rounds), part of `make layout` |
 | `make metal-only-LEVEL` | the trunk stage's result against the ECO's: any cell, pin, net, port or floorplan change but fillers fails |
