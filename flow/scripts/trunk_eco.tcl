@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 
 source [file join $::env(FLOW_SCRIPTS) eco_procs.tcl]
 source [file join $::env(FLOW_SCRIPTS) trunk_widen.tcl]
+source [file join $::env(FLOW_SCRIPTS) trunk_links.tcl]
 
 # Signal nets other than the trunks whose wires come within reach of a box, from their
 # special-wire copies. Boxes are binned on a coarse grid, so each shape is tested against
@@ -479,6 +480,47 @@ if {$phase eq "finish"} {
   # Done after the trunks' own routing already; any stub that a later step left at the
   # default width is widened here.
   widen_trunks $trunks
+
+  # DIODE LINKS
+  # The trunks are held through the antenna rounds, so a trunk gate over the rule shows only
+  # now. One whose diode's stack meets its own on Metal5 alone gets a Metal3 link to it
+  # (trunk_links.tcl). The router's checker reads each link's box before and after, and any
+  # new marker fails the stage.
+  set link_report [file join $::env(REPORTS_DIR) trunk_antennas_links.log]
+  check_antennas -report_file $link_report
+  set trunk_violations {}
+  foreach {name pin} [antenna_violations $link_report] {
+    if {[lsearch -exact $trunks [$block findNet $name]] >= 0} {
+      lappend trunk_violations $name $pin
+    }
+  }
+  set link_markers 0
+  if {[llength $trunk_violations] > 0} {
+    set unit [$block getDbUnitsPerMicron]
+    set boxes {}
+    foreach {name pin} $trunk_violations {
+      lassign [[$block findITerm $pin] getAvgXY] found x y
+      lappend boxes [list [expr {$x - 15 * $unit}] [expr {$y - 5 * $unit}] \
+        [expr {$x + 15 * $unit}] [expr {$y + 5 * $unit}]]
+    }
+    set before {}
+    foreach box $boxes {
+      lappend before [box_markers $box [file join $::env(REPORTS_DIR) trunk_links_before_drc.rpt]]
+    }
+    set links [trunk_diode_links $trunk_violations 10]
+    utl::info FLW 848 "[llength $trunk_violations] trunk gates over the antenna rule,\
+      [llength $links] diode links on Metal3: $links"
+    foreach box $boxes count $before {
+      set after [box_markers $box [file join $::env(REPORTS_DIR) trunk_links_after_drc.rpt]]
+      if {$after > $count} {
+        incr link_markers [expr {$after - $count}]
+      }
+    }
+    if {$link_markers > 0} {
+      utl::error FLW 849 "the diode links added $link_markers router markers\
+        (trunk_links_after_drc.rpt)"
+    }
+  }
 
   # ROUTING CHECKS
   set near_markers [route_markers [file join $::env(REPORTS_DIR) trunk_near_drc.rpt]]
