@@ -434,4 +434,20 @@ testbench, run by the sign-off bench check of ``lrp_top``
        leaves a marker against a trunk to the trunk stage.
      - ``make trunk-LEVEL``, ``make metal-only-LEVEL`` and ``antenna`` of
        ``signoff run`` in the release 1.2 run
+   * - H11
+     - A main reset that falls between ``clk`` edges while a result is
+       written to the log cleared ``writing``, ``write_pointer`` and
+       ``result_count`` asynchronously, so the log macro's ``A_MEN``,
+       ``A_WEN`` and ``A_ADDR`` moved inside its setup window, and
+       ``A_DIN`` followed ``rng_timestamp``, which clears asynchronously too.
+       The write could land in an older result's entry, which the reset must
+       keep. The capture's ``ram_read``, ``ram_write`` and ``ram_address``
+       had the same cause.
+     - serious
+     - The registers that drive the log's port A and the capture macro clear
+       synchronously, and the log word is registered in the cycle before its
+       write. Ports, ring registers, latency and throughput are unchanged.
+     - ``tests/test_sram_reset.sh`` (21 resets between edges; fails on the
+       earlier RTL and on two mutants), the locked bench, and ``gatesim`` of
+       ``signoff run signoff/lrp_top.toml`` in the release 1.3 run
 

@@ -508,7 +508,7 @@ if {$phase eq "finish"} {
       lappend before [box_markers $box [file join $::env(REPORTS_DIR) trunk_links_before_drc.rpt]]
     }
     set links [trunk_diode_links $trunk_violations 10]
-    utl::info FLW 848 "[llength $trunk_violations] trunk gates over the antenna rule,\
+    utl::info FLW 848 "[expr {[llength $trunk_violations] / 2}] trunk gates over the antenna rule,\
       [llength $links] diode links on Metal3: $links"
     foreach box $boxes count $before {
       set after [box_markers $box [file join $::env(REPORTS_DIR) trunk_links_after_drc.rpt]]
