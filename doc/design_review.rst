@@ -12,8 +12,10 @@ release 1.0 after its hand-off, and H8 and H9 faults of release 1.1's first run,
 each fixed in release 1.1. H10, found in the release 1.1 run, is open. W1 to W8
 are the items of the release 1.2 power recovery, and P1 to P5 the findings of
 the review of its plan, which read it against the requirements and the 1.1
-design. R12-1 to R12-4 were found in the release 1.2 run; R12-1 and R12-2 are
-open.
+design. R12-1 to R12-4 were found in the release 1.2 run, and R12-1 and R12-2
+are fixed in release 1.3. H11 is a fault of the main reset against the SRAMs
+that keep their content, and R13-1 was found in the release 1.3 run; both are
+fixed in that release.
 
 The specification carries every fix. The tests named below are runs of the
 testbench, run by the sign-off bench check of ``lrp_top``
@@ -404,19 +406,20 @@ testbench, run by the sign-off bench check of ``lrp_top``
        add between them misses aged setup by 0.100 ns; the ECO's second round
        stopped on RSZ-0074.
      - serious
-     - Open: take ``run_timestamp_base`` off its gate or delay the capture
-       leaves, then build the top again. Listed in signoff/pending.
-     - ``slack`` of ``signoff run --release signoff/lrp_top.toml`` in the
-       release 1.2 run
+     - ``run_timestamp_base`` loads on the free clock with an enable, so the
+       add launches and captures on one tree; the top was built again.
+     - ``slack`` of ``signoff run signoff/lrp_top.toml`` in the release 1.2
+       and 1.3 runs
    * - R12-2
      - The top's tree delay measured the partitions' side once; six delay
        buffers moved the port net's load, and the top's registers ended
        0.17 ns after the partitions' at aged.
      - minor
-     - Open: measure both sides after every buffer. Skew through the hierarchy
-       stays at 0.513 ns against 0.7.
-     - FLW-0963 of the top's tree stage and ``make flat-checks`` in the
-       release 1.2 run
+     - Both sides are measured after every buffer (FLW-0964). In the release
+       1.3 run five buffers left the top's registers 0.042 ns before the
+       partitions' at aged.
+     - FLW-0963 and FLW-0964 of the top's tree stage and ``make flat-checks``
+       in the release 1.2 and 1.3 runs
    * - R12-3
      - In gate-level simulation a gated register whose enable is low through
        reset sees no edge while the bench holds ``rst_n`` low from time 0, and
@@ -450,4 +453,18 @@ testbench, run by the sign-off bench check of ``lrp_top``
      - ``tests/test_sram_reset.sh`` (21 resets between edges; fails on the
        earlier RTL and on two mutants), the locked bench, and ``gatesim`` of
        ``signoff run signoff/lrp_top.toml`` in the release 1.3 run
-
+   * - R13-1
+     - The top's trunk stage stopped on one antenna pin: an ``sg13g2_buf_4``
+       trunk sink at a Metal4 ratio of 272 against 200. Its diode stood 3.2 um
+       away in the same row, but the trunk router joined the two via stacks on
+       Metal5 alone, so the sink's 212 um Metal4 run had no diode while Metal4
+       is made. The trunks are held through the antenna rounds, so it showed
+       only in the finish phase.
+     - serious
+     - The finish phase checks antennas once the trunks are released, and joins
+       the stack of each trunk gate over the rule to its diode's stack with a
+       Metal3 segment of the trunk rule; the router's checker reads the box
+       before and after, and a new marker fails the stage.
+     - FLW-0848 and FLW-0834 of ``make trunk-lrp_top``, ``make
+       trunk-report-lrp_top`` and ``antenna`` and ``drc`` of ``signoff run``
+       in the release 1.3 run

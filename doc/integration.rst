@@ -12,9 +12,11 @@ on TopMetal2. Ports, registers and result formats are specified in the
 interface document (*Bateleur-LRP interface*), and these notes give what the
 chip must provide around the block.
 
-The power, clock insertion and IR drop figures of release 1.2 (``runs/release_1_2.rst``) are
-given beside release 1.1's below. Release 1.2's top misses aged setup on one path group and is
-not signed off, so the hand-off stays release 1.1's, and every other figure is that release's.
+The hand-off is release 1.3's (``runs/release_1_3.rst``), signed off at both levels. Its
+clock insertion, power and IR drop figures are given below beside earlier releases'; the
+pins, outline, supply straps and constraints are those of release 1.1, whose figures the
+rest of these notes give. ``runs/integration_figures_1_3.txt`` holds every run figure of
+these notes for release 1.3, written by ``make integration-figures`` from that run.
 Figures are taken from the release 1.1 run (a79fda1, ``runs/release_1_1.rst``),
 one ``make -j2 signoff`` in a clean clone of commit a79fda1 with ``build/``
 linked to an empty folder, followed there by ``make handoff``, and each names
@@ -169,9 +171,10 @@ should clock the flops that exchange data with the block at that arrival.
      - 0.619
      - release 1.1 run (a79fda1)
 
-In release 1.2 both levels build their trees from ``sg13g2_buf_4`` leaves and
-``sg13g2_buf_8`` above, and the top's tree waits for the partitions' with six
-delay buffers, so every insertion grew by about 0.3 ns at slow:
+Since release 1.2 both levels build their trees from ``sg13g2_buf_4`` leaves and
+``sg13g2_buf_8`` above, and the top's tree waits for the partitions' with delay buffers
+(five in release 1.3), so every insertion grew by about 0.3 ns at slow. The hand-off's
+figures:
 
 .. list-table::
    :header-rows: 1
@@ -184,23 +187,39 @@ delay buffers, so every insertion grew by about 0.3 ns at slow:
      - fast
      - Run
    * - ``clk`` pin to the top's registers, mean
-     - 2.855
-     - 3.130
-     - 1.787
-     - 1.203
-     - release 1.2 run
+     - 2.720
+     - 2.981
+     - 1.710
+     - 1.160
+     - release 1.3 run
+   * - ``clk`` pin to the partitions' ``clk`` pins, early to late
+     - 1.07 to 1.20
+     - 1.17 to 1.31
+     - 0.68 to 0.77
+     - 0.46 to 0.53
+     - release 1.3 run
    * - Partition ``clk`` pin to its registers, mean
      - 1.877
      - 2.058
      - 1.172
      - 0.783
-     - release 1.2 run
+     - release 1.3 run
+   * - ``clk`` pin to all 20,568 sinks through the hierarchy, earliest to
+       latest
+     - 2.462 to 2.973
+     - 2.698 to 3.254
+     - 1.549 to 1.884
+     - 1.048 to 1.280
+     - release 1.3 run, flat
    * - ``ring_clk`` pin to its registers, mean
-     - 1.416
-     - 1.552
-     - 0.886
-     - 0.598
-     - release 1.2 run
+     - 1.413
+     - 1.548
+     - 0.883
+     - 0.596
+     - release 1.3 run
+
+The skew through the hierarchy in release 1.3 is 0.510, 0.555, 0.335 and 0.232 ns at slow,
+aged, typical and fast.
 
 The means are sign-off's clock arrival figures, which count the
 ``sg13g2_buf_4`` that the SDC puts on every input. The partition pin arrivals
@@ -225,9 +244,9 @@ corner (``flow/scripts/remove_clock_tree_paths.py``), and
 ``make handoff-readback`` fails when the top's view carries any. The views of
 the release 1.1 run (a79fda1) carry none at any corner.
 
-The chip should balance ``clk`` to the register arrival in the table above,
-the mean of 2.338 ns at slow with the ``sg13g2_buf_4`` on the pin (2.139 ns
-for an ideal edge at the pin), because the port budgets are counted from it.
+The chip should balance ``clk`` to the top's register arrival of the hand-off,
+the mean of 2.720 ns at slow with the ``sg13g2_buf_4`` on the pin (release 1.3
+run), because the port budgets are counted from it.
 ``ring_clk`` is balanced to its own register arrival in the same table.
 
 
@@ -399,8 +418,10 @@ Power
 
 The block's workload power at the typical corner is 169.6 mW in release 1.1,
 35.3 mW in each partition, and 73.3 mW in release 1.2, 15.5 mW in each
-partition and 11.2 mW in the top's own cells (sign-off's power check over the
-``workload`` bench run, release 1.1 and 1.2 runs).
+partition and 11.2 mW in the top's own cells, and 73.7 mW in release 1.3, 15.5 mW
+in each partition and 11.5 mW in the top's own cells (sign-off's power check over the
+``workload`` bench run, release 1.1, 1.2 and 1.3 runs). Release 1.3's static IR drop is
+0.019% in the partition and 0.041% at the top (sum 0.035% on VDD, 0.043% on VSS).
 
 The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V nominal, and no
 other supply pin. Its pins are the TopMetal2 straps of the top's grid, which

@@ -902,9 +902,9 @@ Release
 After ``rst_n`` rises the top's main domain leaves reset at the second
 ``clk`` edge and the partitions at the fourth, all on the same cycle. Those
 four edges take 29 ns, less than one ring period. The ring side then needs
-one period to sample the release, two to pass ``lib_sync``, one for the toggle
-flop and one to register ``READY``, so ``READY`` rises within 6 ring cycles
-after ``rst_n`` rises.
+one period to sample the release and two to pass ``lib_sync``, whose output
+``READY`` reads, so ``READY`` rises by the fourth ring edge after ``rst_n``
+rises, within the 6 ring cycles that the interface gives.
 
 After ``ring_rst_n`` rises the ring domain leaves reset at the second
 ``ring_clk`` rising edge. The node samples ``ring_rx_valid`` through the reset

@@ -93,6 +93,34 @@ The top's control survivors are ``words_left``, ``ring_ready_copy``, ``arm_post`
   start and at the start of every read-back, and drives the SRAM address only while a
   read-back runs.
 
+Release 1.3
+-----------
+
+The main-reset mend of the result log and the capture, and the run timestamp base on the
+free clock, changed the top's RTL, so its draw changed. ``signoff run signoff/lrp_top.toml
+--only lock,design,bench,coverage,mutants`` on 9da1225, and the top's ``mutants`` check in
+the release 1.3 run on the same RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All (at least 85%)
+     - Control (at least 70%)
+   * - lrp_top
+     - 29 of 30 (97%), 2 more proved equivalent, 1 set aside
+     - 15 of 20 (75%), 2 more proved equivalent
+
+The control survivors are the five of release 1.2 (``words_left``, ``ring_ready_copy``,
+``read_addr`` in ``u_rx1``, ``arm_post`` and ``phase != PHASE_IDLE``). The survivor among all
+mutants is new in the draw:
+
+- ``rx_segment.sv`` bit 10 of ``half_sums`` of lane 1 stuck at 0 in ``u_rx1`` (the adder's
+  output, bit 10 of 14). No test answers it: the bench and its cases are locked, and no case
+  was added. Why the locked cases leave that bit at 0 in ``u_rx1`` was not analysed.
+
+The partition's RTL did not change, and its draw and survivors are those of release 1.2.
+
 Answered later
 --------------
 

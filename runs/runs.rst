@@ -340,3 +340,36 @@ router's own checker.
      - 0
      - 4,266.72 x 2,131.92
      - release_1_2.rst
+   * - release 1.3
+     - 7cf52c1 to 81eeba1
+     - lrp_rx
+     - sign-off, SIGNOFF PASS
+     - +0.841 / +0.259 (sign-off)
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 934.08 x 1,122.66
+     - release_1_3.rst
+   * - release 1.3, first pass
+     - 8f40ba7
+     - lrp_top
+     - trunk stage, stopped on one antenna pin (FLW-0835)
+     - +0.428 / +0.148 (ECO's extraction)
+     - 0
+     - +0.084
+     - 0
+     - 0
+     - 4,266.72 x 2,131.92
+     - release_1_3.rst
+   * - release 1.3
+     - 8f40ba7 to 81eeba1
+     - lrp_top
+     - sign-off, SIGNOFF PASS
+     - +0.424 / +0.128 (sign-off)
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 4,266.72 x 2,131.92
+     - release_1_3.rst

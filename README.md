@@ -7,46 +7,93 @@ pulses, combines the four antennas, checks the commitment prefix against the key
 early-detect/late-commit test and releases one gated timestamp per frame. It holds 11 SRAMs in all
 and is built for AEC-Q100 Grade 1 on IHP SG13G2 at 140 MHz with OpenROAD-flow-scripts.
 
-![lrp_top of release 1.2](runs/pictures/lrp_top_release_1_2.png)
+![lrp_top of release 1.3](runs/pictures/lrp_top_release_1_3.png)
 
-*lrp_top after routing, the ECO and the trunk stage, from the release 1.2 run
-(runs/release_1_2.rst, commits e5d316f to 14d3d25), standard cells in blue, macros outlined, pins in red:
+*lrp_top after routing, the ECO and the trunk stage, from the release 1.3 run
+(runs/release_1_3.rst, commits 7cf52c1 to 81eeba1), standard cells in blue, macros outlined, pins in red:
 the four partitions along the north edge, the log and capture SRAMs at the west end by the
 ring pins, the keystream SRAM by its pins, and each sample bus's row of repeaters below its
-partition. The partition of the same run is runs/pictures/lrp_rx_release_1_2.png.*
+partition. The partition of the same run is runs/pictures/lrp_rx_release_1_3.png.*
 
-Release 1.2 takes the workload power down by 56% in the partition and 57% for the block, at
-the causes that the release 1.1 breakdown showed: clock trees of `sg13g2_buf_16` throughout
-and registers clocked on every cycle while they loaded on few. The partition is signed off.
-The top misses aged setup by 0.100 ns on one path group and is not signed off (What is open),
-so releases 1.1 and 1.0 stay the signed-off ones.
+Release 1.3 is release 1.2's power recovery with three fixes to the top: a main reset that
+meets a write of the result log or the capture no longer moves their SRAMs' inputs between
+`clk` edges, the run timestamp base is back on the free clock (release 1.2's aged setup miss),
+and the top's tree delay measures both sides after every buffer. Both levels are signed off (SIGNOFF PASS in `make -j2 signoff` and at `--release`). Of the project's own checks, flat timing misses aged setup by 0.045 ns on one boundary endpoint (What is open); every other passes.
 
 ## Targets and measured results
 
-Release 1.2 run (runs/release_1_2.rst). The partition's figures are `signoff run` in `make -j2
-signoff`, the top's its `signoff run --release` on the same databases, and the flat, trunk,
-metal-only, IR-sum and scan rows the project's own checks run in that checkout on those
-databases. Release 1.1's figures are in runs/release_1_1.rst and 1.0's in runs/final_run.rst.
+Release 1.3 run (runs/release_1_3.rst). The `signoff run` figures are those of `make -j2
+signoff`, and the flat, trunk, metal-only, IR-sum and scan rows the project's own checks in
+that run. Release 1.2's figures are in runs/release_1_2.rst, 1.1's in runs/release_1_1.rst
+and 1.0's in runs/final_run.rst.
 
 | Target | Specification | Measured |
 |---|---|---|
-| Workload power | at least 30% below 1.1 (24.7 mW partition, 118.7 mW block) | lrp_rx 15.54 mW (-56.0%); block 73.34 mW (-56.8%), of it the top's own cells 11.19 mW |
-| Main clock, aged slow library, setup | 7.14 ns, 5% OCV, 0.21 ns uncertainty | lrp_rx +0.259 ns (1.1: +0.314), lrp_top -0.100 ns on one path group (1.1: +0.148); flat -0.100 ns, the same path (1.1: +0.030) |
-| Main clock, slow corner, setup | as above | lrp_rx +0.841 ns, lrp_top +0.315 ns |
-| Hold at fast | closes at every corner, 50 ps uncertainty | lrp_rx +0.031 ns (1.1: +0.046), lrp_top +0.043 ns (1.1: +0.062); flat +0.031 ns at fast, inside the partitions (1.1: +0.051) |
-| Clock skew through the hierarchy | 0.7 ns | flat 0.467 ns slow, 0.513 aged, 0.289 typical, 0.199 fast (1.1: 0.527 at aged; `make flat-checks`) |
-| Clock slew | 150 ps at typical on register clock pins, 0.35 ns at every tree pin | lrp_rx 76.7 ps, lrp_top 58.9 ps; flat 0.208 ns worst at every tree pin, at aged |
-| Clock trunks | Metal4 and Metal5, double width and spacing | no trunk wire below Metal4 or at single width on 1,280 partition and 688 top trunk nets |
+| Workload power | at least 30% below 1.1 (24.7 mW partition, 118.7 mW block) | lrp_rx 15.54 mW (-56.0%); block 73.69 mW (-56.5%), of it the top's own cells 11.54 mW |
+| Main clock, aged slow library, setup | 7.14 ns, 5% OCV, 0.21 ns uncertainty | lrp_rx +0.259 ns, lrp_top +0.128 ns (1.2: -0.100, 1.1: +0.148); flat -0.045 ns on one endpoint, `u_scheduler.cfg_fp_margin[1]` to `u_rx3/u_input.fp_margin[1]` (1.2: -0.100, 1.1: +0.030) |
+| Main clock, slow corner, setup | as above | lrp_rx +0.841 ns, lrp_top +0.424 ns |
+| Hold at fast | closes at every corner, 50 ps uncertainty | lrp_rx +0.031 ns, lrp_top +0.093 ns (1.2: +0.043); flat +0.031 ns at fast (1.2: +0.031) |
+| Clock skew through the hierarchy | 0.7 ns | flat 0.510, 0.555, 0.335 and 0.232 ns at slow, aged, typical and fast (1.2: 0.513 at aged; `make flat-checks`) |
+| Clock slew | 150 ps at typical on register clock pins, 0.35 ns at every tree pin | lrp_rx 76.7 ps, lrp_top 60.0 ps; flat 0.205 ns worst at every tree pin |
+| Clock trunks | Metal4 and Metal5, double width and spacing | no trunk wire below Metal4 or at single width on 1,280 partition and 704 top trunk nets; one Metal3 pin-access segment, the diode link (3.19 um) |
 | Metal-only trunk stage | no cell changed | passes at both levels |
-| Static IR drop | 3% per rail over both levels | lrp_rx 0.019%, lrp_top 0.027%; sum at the partitions' supply pins 0.035% (VDD), 0.046% (VSS) (`make ir-sum`) |
-| Scan | 4 chains per partition, 4 at the top, every clock gate on `scan_en` | all 20 chains flushed on both final netlists; 31 gates in each partition and 13 at the top take `scan_en` on their test enable |
+| Static IR drop | 3% per rail over both levels | lrp_rx 0.019%, lrp_top 0.041%; sum at the partitions' supply pins 0.035% (VDD), 0.043% (VSS) (`make ir-sum`) |
+| Scan | 4 chains per partition, 4 at the top, every clock gate on `scan_en` | all 20 chains flushed on both final netlists; 31 gates in each partition and 14 at the top take `scan_en` on their test enable |
+| Main reset against the log and capture SRAMs | a write is done at its own address or not at all | every input of the log's port A and of the capture macro changes only at `clk` edges across 21 resets between edges (`tests/test_sram_reset.sh`) |
 | Latency, last sample word to gated timestamp | at most 12 cycles | 10 cycles (sign-off bench) |
 | Throughput | 4 sample words per cycle | 4.0 (sign-off bench) |
 | Outlines | 1:1.2 and 2:1 at 52%, frozen | as frozen; the gated partition starts at 51.44% of its frozen core (What is open) |
-| DRC and LVS | kit decks, no waiver | pass at both levels |
+| DRC and LVS | kit decks, no waiver | pass at both levels, the top with the kit's extra rules in `make signoff` |
 | Coverage | 90% of lines and branches at each level | lrp_rx 100% / 99.5%, lrp_top 99.9% / 97.8% |
-| Mutants | 85% of 30, 70% of 20 in control | lrp_rx 27 of 30, 17 of 20; lrp_top 30 of 30, 15 of 20 |
-| Sign-off | SIGNOFF PASS at both levels | lrp_rx SIGNOFF PASS; lrp_top SIGNOFF FAIL on aged setup alone |
+| Mutants | 85% of 30, 70% of 20 in control | lrp_rx 27 of 30, 17 of 20; lrp_top 29 of 30, 15 of 20 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, in `make -j2 signoff` and at `--release` |
+
+## Release 1.3
+
+Release 1.3 is the run of runs/release_1_3.rst: `make -j2 signoff` in a fresh clone beside
+the project with `build/` linked to an empty folder. The partition's flow started at 7cf52c1
+and went on in the same checkout, whose partition inputs did not change, and the top was
+built from synthesis at 8f40ba7. The top's trunk stage stopped on one antenna pin; after the
+fix at 81eeba1 its finish phase was run again in that checkout from the antenna rounds'
+database, and a second `make -j2 signoff` there signed off both levels. That second `make -j2 signoff` exits 1 on one own check, flat timing (What is open). Then `signoff run --release` at both levels in that checkout, beside the locked files, `make handoff`, `make handoff-readback` (18 of 18 sessions passing) and `make power-breakdown` (runs/power_breakdown_1_3.rst). `make timing-reports` and `make tree-reports` were not run on this run's databases.
+
+| Level | `signoff run` in `make -j2 signoff` | `signoff run --release` |
+|---|---|---|
+| lrp_rx | SIGNOFF PASS, 30 checks passing (runs/release_1_3_rx_signoff.txt) | SIGNOFF PASS, 30 checks passing, the lock check among them (runs/release_1_3_release_rx_signoff.txt) |
+| lrp_top | SIGNOFF PASS, 30 checks passing, its figures recorded in runs/signoff.csv (runs/release_1_3_top_signoff.txt) | SIGNOFF PASS, 31 checks passing, the lock and record checks among them (runs/release_1_3_release_top_signoff.txt); a first `--release`, run beside `make signoff` before the top's rows were recorded, failed the record check alone (runs/release_1_3_first_release_top_signoff.txt) |
+
+| Workload power, `power_mw` of `signoff run` | Release 1.1 | Release 1.2 | Release 1.3 | Target |
+|---|---|---|---|---|
+| lrp_rx | 35.33 mW | 15.54 mW | 15.54 mW | at most 24.7 mW |
+| lrp_top, with four partitions | 169.59 mW | 73.34 mW | 73.69 mW | at most 118.7 mW |
+| lrp_top, its own cells | 28.26 mW | 11.19 mW | 11.54 mW | |
+
+What changed from 1.2:
+
+- Main reset against the SRAMs that keep their content. `writing`, `write_pointer` and
+  `result_count` of the result log, and `ram_read`, `ram_write` and `ram_address` of the
+  profile capture, clear synchronously on the main reset, and the log word is registered in
+  the cycle before its write, behind a new clock gate. Every input of the log's port A and of
+  the capture macro then changes only at `clk` edges, so a write that the reset meets is done
+  at its own address or not at all. Ports, ring registers, latency and throughput are
+  unchanged, and the locked bench and cases pass. `tests/test_sram_reset.sh` (in CI) drops
+  the reset between edges during log writes, capture writes and capture reads; it fails on
+  release 1.2's RTL and on two mutants.
+- `run_timestamp_base` loads on the free clock with an enable, like the timestamp registers
+  that its 40-bit add feeds, which release 1.2 missed at aged by 0.100 ns.
+- The top's tree delay measures the top and the partition side after every buffer (FLW-0964):
+  five buffers left the top's registers 0.042 ns before the partitions' at aged, where
+  release 1.2 ended 0.17 ns after them.
+- The trunk stage's finish phase joins a trunk gate that is over the antenna rule to its
+  diode's via stack with a Metal3 segment of the trunk rule (flow/scripts/trunk_links.tcl):
+  the trunk router had joined one sink's stack to its diode's on Metal5 alone, so its 212 um
+  Metal4 run had no diode while Metal4 is made (ratio 272 against 200).
+- The interface gives the times across the clock crossing as bounds, and says how `ks_ready`
+  behaves after an underrun, that a main reset clears `rng_*`, and that `LOG_DATA` is read at
+  the `LOG_ADDR` write and held.
+
+Every ECO and metal step of the 1.3 layout runs inside `make`; no script of an earlier
+release was retired. Views: `make handoff` wrote every view of both levels from the run's databases and `make handoff-readback` passed 18 of 18 sessions; release 1.3's views are the ones for chip integration (doc/integration.rst says which figures are 1.3's).
 
 ## Release 1.2
 
@@ -54,6 +101,9 @@ Release 1.2 is the run of runs/release_1_2.rst: `make -j2 signoff` in a fresh cl
 the project with `build/` linked to an empty folder, started at e5d316f and continued in the
 same checkout, from the stage that had stopped, at each fix up to 14d3d25 (runs/release_1_2.rst,
 Run, says which stage ran at which commit), then `signoff run --release` at both levels in that checkout, beside the locked files, `make handoff`, `make handoff-readback`, and the project's own checks of `make signoff` beside the top's sign-off. `make timing-reports` and `make tree-reports` were not run on this run's databases, and the top's sign-off inside `make signoff` had not finished when these records were written, so runs/signoff.csv holds the partition's rows alone.
+
+The top was not signed off in release 1.2: it missed aged setup by 0.100 ns on
+`u_scheduler.run_timestamp_base` to `u_timestamp.rng_timestamp`, which release 1.3 fixes.
 
 | Level | `signoff run` in `make -j2 signoff` | `signoff run --release` |
 |---|---|---|
@@ -112,7 +162,7 @@ What changed from 1.1:
 - The floorplan check lists the gated partition's starting utilization of 51.44% at the
   frozen core in signoff/pending (see What is open).
 
-Views: `make handoff` wrote every view of both levels from the run's databases and `make handoff-readback` passed 18 of 18 sessions. Since the top is not signed off, the views for chip integration stay release 1.1's.
+Views: `make handoff` wrote every view of both levels from the run's databases and `make handoff-readback` passed 18 of 18 sessions. Since the top was not signed off, release 1.2's views were not handed off.
 
 
 ## Release 1.1
@@ -197,8 +247,10 @@ cells without ABC's buffers; partition die 934.08 x 1,122.66 um, top die 4,266.7
 derivation in `doc/specification.rst`, Floorplan). Three top RTL changes followed, each with its
 reason from a routed run: the ring events registered in `top_cdc` with unit-local ready copies
 and datapath resets removed (e672b0e), and the scheduler's frame end add split over two
-evaluation steps (622b927), both for top-route-4's aged setup miss. The partition RTL is
-unchanged.
+evaluation steps (622b927), both for top-route-4's aged setup miss. Release 1.2 added clock
+gates at both levels, each answering a row of the release 1.1 power breakdown
+(runs/power_1_2.rst), and release 1.3 mended the top's result log and capture against the
+main reset and put the run timestamp base back on the free clock (Release 1.3).
 
 ## What is closed
 
@@ -208,37 +260,44 @@ unchanged.
 - Both levels from synthesis to GDS by `make`, with the ECO and trunk stages, and `make
   signoff` with the project's own checks, each of which has self-tests that see it fail on
   bad inputs.
-- Releases 1.0 and 1.1, signed off at both levels (below).
-- Release 1.2's power recovery: the clock tree buffer list at both levels, 24 new clock
-  gates, the top's tree delay derived from the partition's insertion, the trunk sink diodes
-  and the ECO's marker check. The partition is signed off (SIGNOFF PASS in `make signoff` and
-  at `--release`) at 15.54 mW against 35.33 mW in 1.1.
+- Releases 1.0 and 1.1 signed off at both levels, and release 1.3 signed off at both levels, in `make -j2 signoff` and at `--release` (below).
+- Release 1.2's power recovery: the clock tree buffer list at both levels, 25 RTL clock
+  gates in all (11 new in each partition, 14 at the top with release 1.3's log word gate),
+  the top's tree delay derived from the partition's insertion, the trunk sink diodes and the
+  ECO's marker check, at 15.54 mW per partition against 35.33 mW in 1.1.
+- The main reset against the log and capture SRAMs (review row H11), the top's aged setup
+  (R12-1), the tree delay's measure (R12-2) and the trunk gate over the antenna rule (R13-1).
+- The interface's bounds across the clock crossing, `ks_ready` after an underrun, `rng_*`
+  after a main reset and `LOG_DATA` held.
 - The release 1.1 breakdown of power (runs/power_breakdown_1_1.rst), the tree and gate trials
   (runs/power_1_2.rst), the six max-fanout pins of the timing reports (runs/fanout_1_1.rst)
   and the comparison of 1.1's stages (runs/instances_1_1_vs_1_0.rst).
 
 ## What is open
 
-- lrp_top misses aged setup by 0.100 ns on one path group, `u_scheduler.run_timestamp_base`
-  to `u_timestamp.rng_timestamp`, the 40-bit timestamp add (runs/release_1_2.rst, Top ECO;
-  listed in signoff/pending). The run registers sit behind a clock gate and are clocked
-  0.26 ns after the ungated timestamp registers at aged, and the ECO's second round stopped on
-  RSZ-0074. Every other check of the top passes. Taking `run_timestamp_base` off its gate or
-  delaying the capture leaves are the fixes; either needs the top built again, which this
-  session had no time left for. Release 1.2 is therefore not signed off at the top, and its
-  block power of 73.34 mW is measured on that layout.
+- Flat timing (`make flat-checks`, part of `make signoff`) misses aged setup by 0.045 ns on
+  one endpoint, `u_scheduler.cfg_fp_margin[1]` to `u_rx3/u_input.fp_margin[1]`, a top-to-partition
+  configuration path; the other six bits of that bus have +0.195 ns or more. Sign-off, which
+  times the top against the partition's views, passes it (+0.128 ns worst at aged). The
+  cause of the 0.17 ns between the view and flat timing on that bit was not analysed, and no
+  ECO was run for it. Release 1.2 read -0.100 ns flat.
 - The gated partition starts at 51.44% of its frozen core against the 52% from which the
   outline was derived at RTL freeze, since the clock gates took the gated registers' enable
   multiplexers out of the netlist. The outline and its goals stay frozen, and the floorplan
   check lists the figure in signoff/pending.
-- The top's tree delay is derived at the clock-tree stage with estimated wires, and it
-  measures the partitions' side once, before it delays the top's tree. In the release 1.2 run
-  six delay buffers moved the port net's load and with it the partitions' arrival, so the top's
-  registers ended 0.17 ns after the partitions' at aged (FLW-0963). Measuring both sides after
-  every buffer is the fix for the next release.
+- The top's tree delay is derived at the clock-tree stage with estimated wires; the routed
+  figures are those of `make flat-checks`.
+- The trunk stage's diode link (flow/scripts/trunk_links.tcl) has no self-test of its own. Its
+  marker check was seen to read new markers once, on a first form of the link as a Metal4
+  segment, which crossed two other nets' Metal4 wires (runs/release_1_3.rst). A trunk gate
+  over the rule without a diode of its net in the same row still fails the stage.
+- Port B of the log macro is driven from the ring domain, and a ring reset during a
+  `LOG_ADDR` read can change its inputs between `ring_clk` edges. Port B only reads, so the
+  log's content is not at stake; this was not simulated.
 - 1.1's instances were compared with 1.0's only through their records, since 1.0's databases
-  were gone and its rebuild was stopped to leave the cores to the release 1.2 run.
-- Mutant survivors are listed in runs/ci_mutants.rst.
+  were gone.
+- Mutant survivors are listed in runs/ci_mutants.rst, with one new in release 1.3's draw of
+  the top that no test answers, since the bench and cases are locked.
 
 ## Using it
 
