@@ -468,3 +468,20 @@ testbench, run by the sign-off bench check of ``lrp_top``
      - FLW-0848 and FLW-0834 of ``make trunk-lrp_top``, ``make
        trunk-report-lrp_top`` and ``antenna`` and ``drc`` of ``signoff run``
        in the release 1.3 run
+   * - R13-2
+     - No test saw a ``CAP_ADDR`` write fail to clear ``CAP_READY``. The
+       bench's capture reads poll ``STATUS`` until ``CAP_READY`` is 1 with
+       ``CAP_BUSY`` 0, so a read that finds both set counts as not yet done,
+       and the request always completes and sets ``CAP_READY`` again.
+     - minor
+     - The directed run ``capture_reset`` (``tests/directed/``, written by
+       ``model/gen_cases.py``) lets a main reset meet a capture write before
+       the main domain takes the request, at 0 to 4 ``clk`` edges after the
+       write's last byte, and then reads ``STATUS`` (``CAP_READY`` 0,
+       ``CAP_BUSY`` 0) and ``CAP_DATA`` (the earlier word). It also reads
+       ``STATUS`` right after eight capture writes without a reset, where
+       ``CAP_READY`` and ``CAP_BUSY`` may not both be 1. The RTL did not
+       change.
+     - ``tests/test_directed.sh`` in CI: the run passes on ``rtl/`` and fails
+       with the line ``capture_ready <= 1'b0;`` of ``top_ring_node.sv``
+       removed

@@ -50,6 +50,10 @@ ARM_CROSSING = 12
 START_SLACK = 300
 CAPTURE_COPY = 256
 SERVE_MARGIN = 16
+# A reset asserted at the clk negedge after the k-th clk edge that follows the ring_clk edge
+# sampling a write's last byte comes before the next ring_clk edge, at which the write takes
+# effect, for k up to 4 at every clk in the range above (4.5 slow clk periods < 1 ring period).
+CAPTURE_RESET_CYCLES = 4
 
 UNKNOWN = None
 
@@ -442,10 +446,18 @@ class Case:
             self.link.advance(window[0])
             if self.link.fifo or self.link.queue or self.link.discard:
                 raise AmbiguousTiming("a flush in flight at a ring reset must find the buffer empty")
+        if addr == REG_CAP_ADDR and k > CAPTURE_RESET_CYCLES:
+            raise AmbiguousTiming("a capture request may be served before a reset at transfer")
         assert_low = self.low + k
         assert_high = self.high + k + RING_PERIOD_CYCLES
         release_high = assert_high + length_ps // CLK_FAST_PS + 3 * RING_PERIOD_CYCLES
         self._apply_reset(which, assert_low, assert_high, release_high, length_ps, 0)
+        if addr == REG_CAP_ADDR and which == RESET_MAIN:
+            # The write takes effect while READY is still 1, so it posts the request and clears
+            # CAP_READY; the main domain is already in reset and never serves it, and CAP_BUSY
+            # clears with READY. CAP_DATA keeps the earlier word.
+            self.cap_ready = False
+            self.cap_addr = value & 0xFF
 
     def _apply_reset(self, which, assert_low, assert_high, release_high, length_ps, delay_ps):
         if which & RESET_MAIN:

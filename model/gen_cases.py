@@ -8,22 +8,23 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from case_writer import (  # noqa: E402
-    MINIMUM_RESET_PS, RESET_BOTH, RESET_MAIN, RESET_RING, Case,
+    CAPTURE_RESET_CYCLES, MINIMUM_RESET_PS, RESET_BOTH, RESET_MAIN, RESET_RING, Case,
 )
 from lrp_model import (  # noqa: E402
     ARM_GAP, ARM_LATE, ARM_OFFSET, ARM_OVERLAP, ARM_PENDING, ARM_PRI, ARM_RANGE, CONFIG_MASKS, CONTROL_ARM,
     CONTROL_FLUSH, EDLC, GAP, MISMATCH, NO_PATH, REG_ARM_RESULT, REG_ARM_TIME_HI, REG_ARM_TIME_LO,
-    REG_CAP_DATA, REG_COMMIT, REG_CONTROL, REG_ID, REG_LOG_ADDR, REG_LOG_WPTR, REG_PRI, REG_START_LO,
-    REG_START_HI, REG_STATUS, STATUS_ARM_BUSY, STATUS_CAP_BUSY, STATUS_READY, UNDERRUN, FrameConfig,
+    REG_CAP_ADDR, REG_CAP_DATA, REG_COMMIT, REG_CONTROL, REG_ID, REG_LOG_ADDR, REG_LOG_WPTR, REG_PRI, REG_START_LO,
+    REG_START_HI, REG_STATUS, STATUS_ARM_BUSY, STATUS_CAP_BUSY, STATUS_CAP_READY, STATUS_READY, UNDERRUN, FrameConfig,
     arm_result_word, id_register,
 )
 from stimulus import Channel, Tap, words_from_bits  # noqa: E402
 
 USAGE = """\
-usage: python3 model/gen_cases.py [--out DIR] [--list] [--check] [RUN ...]
+usage: python3 model/gen_cases.py [--out DIR] [--directed-out DIR] [--list] [--check] [RUN ...]
 
 Writes the testbench case files, one per run, to tests/cases/ (NUM_BINS as set in rtl/lrp_pkg.sv)
-and to tests/cases/bins32/ and tests/cases/bins96/ for the sized builds.
+and to tests/cases/bins32/ and tests/cases/bins96/ for the sized builds. The directed runs,
+which the sign-off bench does not run, go to tests/directed/ (--directed-out).
 With no RUN every case is written. --list prints the runs with their word
 count and the timer bound at END. --check compares the files on disk with
 freshly generated ones and fails if any differ.
@@ -932,6 +933,48 @@ RUNS = {
     "reset_both": reset_both,
 }
 
+# DIRECTED RUNS
+def capture_reset(num_bins=NUM_BINS):
+    """A CAP_ADDR write clears CAP_READY: a main reset that comes before the request is served
+    leaves CAP_READY 0 and CAP_BUSY 0 after the reset, and CAP_DATA keeps the earlier word."""
+    n = num_bins
+    case = Case(n)
+    rng = random.Random(900 + n)
+    begin(case)
+    case.channels(workload_channels(n))
+    for k in range(CAPTURE_RESET_CYCLES + 1):
+        frame, result = single_frame(case, reset_frame_config(n), keyed_bits(rng, 64), note=f"before reset k={k}")
+        require(result.accept, "frame before the capture reset")
+        first, second = rng.sample(range(256), 2)
+        case.read_capture([first])
+        require(case.cap_ready is True, "CAP_READY set before the capture reset")
+        case.read_register(REG_STATUS, note="capture ready")
+        case.comment(f"main reset {k} clk edges after the last byte of a capture write")
+        case.reset_at_transfer(RESET_MAIN, k, REG_CAP_ADDR, second)
+        case.wait_ready()
+        case.read_register(REG_STATUS, note="capture request cleared, not served")
+        case.read_register(REG_CAP_DATA, note="earlier capture word kept")
+
+    # Without a reset, a read right after the write finds the request busy or served, never
+    # CAP_READY and CAP_BUSY together.
+    frame, result = single_frame(case, reset_frame_config(n), keyed_bits(rng, 64), note="no reset")
+    require(result.accept, "frame without reset")
+    case.read_capture([rng.randrange(256)])
+    for address in rng.sample(range(256), 8):
+        case.ring_write(REG_CAP_ADDR, address, note=f"capture {address}")
+        case.ring_read_any(REG_STATUS, STATUS_READY | STATUS_ARM_BUSY | STATUS_CAP_READY | STATUS_CAP_BUSY,
+                           [STATUS_READY | STATUS_CAP_BUSY, STATUS_READY | STATUS_CAP_READY],
+                           note="busy or served")
+        case.ring_poll(REG_STATUS, STATUS_CAP_READY | STATUS_CAP_BUSY, STATUS_CAP_READY, max_reads=30, budget=2)
+        case.read_register(REG_CAP_DATA)
+    case.end()
+    return case
+
+
+DIRECTED = {
+    "capture_reset": capture_reset,
+}
+
 SIZED = {
     "bins32/first_path": lambda: first_path(32),
     "bins32/workload": lambda: workload(32),
@@ -943,6 +986,8 @@ SIZED = {
 def build(name):
     if name in RUNS:
         return RUNS[name]()
+    if name in DIRECTED:
+        return DIRECTED[name]()
     return SIZED[name]()
 
 
@@ -950,6 +995,7 @@ def main():
     parser = argparse.ArgumentParser(usage=USAGE, add_help=False)
     parser.add_argument("runs", nargs="*")
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
+    parser.add_argument("--directed-out", default=str(ROOT / "tests" / "directed"))
     parser.add_argument("--list", action="store_true")
     parser.add_argument("--check", action="store_true")
     parser.add_argument("-h", "--help", action="store_true")
@@ -958,16 +1004,16 @@ def main():
         print(USAGE, end="")
         return 0
 
-    names = options.runs or list(RUNS) + list(SIZED)
-    unknown = [name for name in names if name not in RUNS and name not in SIZED]
+    names = options.runs or list(RUNS) + list(SIZED) + list(DIRECTED)
+    unknown = [name for name in names if name not in RUNS and name not in SIZED and name not in DIRECTED]
     if unknown:
         print(f"unknown run: {' '.join(unknown)}", file=sys.stderr)
         return 2
 
-    out = Path(options.out)
     status = 0
     for name in names:
         case = build(name)
+        out = Path(options.directed_out if name in DIRECTED else options.out)
         target = out / f"{name}.hex"
         text = case.text()
         words = sum(1 for line in case.lines if not line.startswith("//"))

@@ -211,3 +211,28 @@ with the new cases gave 28 of 30 and 17 of 20 in control logic, with the
 same five survivors as above, lines 100% and branches 99.5%. It ran on three
 cores, with 64 s for the bench and 382 s for the mutants. The top level's
 mutant draw was not rerun with these cases.
+
+A fault that passed CI
+----------------------
+
+Removing ``capture_ready <= 1'b0;`` from the ``CAP_ADDR`` branch of
+``top_ring_node.sv`` passed every step of ``tests/ci.sh``. The locked cases
+read a capture by polling ``STATUS`` until ``CAP_READY`` is 1 with
+``CAP_BUSY`` 0, so a read that finds both set counts as not yet done, and
+every request completes and sets ``CAP_READY`` again.
+
+The directed run ``capture_reset`` answers it (``tests/directed/``, written by
+``model/gen_cases.py``; review row R13-2). Five times, after a frame and a
+capture read, a main reset meets a capture write 0 to 4 ``clk`` edges after
+its last byte, before the main domain can take the request; ``STATUS`` must
+then read ``READY`` alone and ``CAP_DATA`` the earlier word. Then eight
+capture writes without a reset are each followed at once by a ``STATUS`` read
+that must show ``CAP_BUSY`` or ``CAP_READY``, not both. ``tests/test_directed.sh``
+(in CI) runs it on ``rtl/``, where it passes, and on the mutant, where it
+fails with 13 errors: ``STATUS`` reads 0x5 against 0x1 after each of the
+five resets, and 0xd right after each of the eight writes. The bench binary
+was also run at clk periods of 6.0 and 10.0 ns, the model's range: the run
+passes on ``rtl/`` and fails on the mutant at both. The RTL did not change.
+
+The sign-off ``mutants`` check runs the locked cases alone, so this mutant
+would still survive it if it were drawn.

@@ -23,6 +23,7 @@ step rx_function signoff run signoff/lrp_rx.toml --only lock,design,bench,covera
 step bins tests/run_bins.sh
 step xcheck make xcheck test-xcheck
 step sram_reset tests/test_sram_reset.sh
+step directed tests/test_directed.sh
 step layout_checks make test-layout-checks
 step report_checks python3 -m pytest -q tests/test_timing_summary.py
 step metal_only python3 -m pytest -q tests/test_metal_only.py

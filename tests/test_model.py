@@ -6,11 +6,11 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
-from case_writer import Case  # noqa: E402
+from case_writer import CAPTURE_RESET_CYCLES, RESET_BOTH, RESET_MAIN, Case  # noqa: E402
 from keystream import AmbiguousTiming, KeystreamLink  # noqa: E402
 from lrp_model import (  # noqa: E402
     ARM_GAP, ARM_LATE, ARM_OFFSET, ARM_OVERLAP, ARM_PENDING, ARM_PRI, ARM_RANGE, EDLC, GAP, MISMATCH,
-    NO_PATH, FrameConfig, arm_reasons, arm_result_word, capture_words, evaluate_frame, track_segments,
+    NO_PATH, REG_CAP_ADDR, REG_STATUS, STATUS_CAP_READY, STATUS_READY, FrameConfig, arm_reasons, arm_result_word, capture_words, evaluate_frame, track_segments,
     window_energies,
 )
 from stimulus import Channel, Stimulus, Tap, Transmission, noise, noise_array, words_from_bits  # noqa: E402
@@ -441,3 +441,45 @@ def test_cases_are_current():
     root = Path(__file__).resolve().parent / "cases"
     for name in list(gen_cases.RUNS) + list(gen_cases.SIZED):
         assert (root / f"{name}.hex").read_text() == gen_cases.build(name).text(), name
+
+
+def test_directed_cases_are_current():
+    import gen_cases
+    root = Path(__file__).resolve().parent / "directed"
+    assert gen_cases.DIRECTED
+    for name in gen_cases.DIRECTED:
+        assert (root / f"{name}.hex").read_text() == gen_cases.build(name).text(), name
+
+
+def status_read(case):
+    case.read_register(REG_STATUS)
+    words = [line.split()[0] for line in case.lines[-4:]]
+    return int(words[2], 16), int(words[3], 16)
+
+
+@pytest.mark.parametrize("k", range(CAPTURE_RESET_CYCLES + 1))
+def test_main_reset_at_capture_write_leaves_capture_ready_clear(k):
+    case = Case(64)
+    case.cap_ready = True
+    case.cap_data = 0x1234
+    case.reset_at_transfer(RESET_MAIN, k, REG_CAP_ADDR, 7)
+    assert status_read(case) == (STATUS_READY, 0xFFFFFFFF)
+    assert case.cap_data == 0x1234
+
+
+def test_later_main_reset_at_capture_write_is_refused():
+    case = Case(64)
+    case.cap_ready = True
+    with pytest.raises(AmbiguousTiming):
+        case.reset_at_transfer(RESET_MAIN, CAPTURE_RESET_CYCLES + 1, REG_CAP_ADDR, 7)
+
+
+def test_main_reset_elsewhere_leaves_capture_ready_unknown():
+    case = Case(64)
+    case.cap_ready = True
+    case.reset(RESET_MAIN)
+    assert status_read(case) == (STATUS_READY, 0xFFFFFFFF & ~STATUS_CAP_READY)
+    case = Case(64)
+    case.cap_ready = True
+    case.reset_at_transfer(RESET_BOTH, 0, REG_CAP_ADDR, 7)
+    assert status_read(case) == (STATUS_READY, 0xFFFFFFFF)

@@ -269,6 +269,10 @@ main reset and put the run timestamp base back on the free clock (Release 1.3).
   (R12-1), the tree delay's measure (R12-2) and the trunk gate over the antenna rule (R13-1).
 - The interface's bounds across the clock crossing, `ks_ready` after an underrun, `rng_*`
   after a main reset and `LOG_DATA` held.
+- A `CAP_ADDR` write clears `CAP_READY` (review row R13-2): the directed run `capture_reset`
+  reads `STATUS` after a main reset that meets a capture write, and right after capture
+  writes, and `tests/test_directed.sh` (in CI) sees it fail with the clear taken out of
+  `top_ring_node.sv`. The RTL did not change.
 - The release 1.1 breakdown of power (runs/power_breakdown_1_1.rst), the tree and gate trials
   (runs/power_1_2.rst), the six max-fanout pins of the timing reports (runs/fanout_1_1.rst)
   and the comparison of 1.1's stages (runs/instances_1_1_vs_1_0.rst).
@@ -309,7 +313,8 @@ OpenROAD (with its `sta`), KLayout with its Python module, Python 3 with pytest 
 |---|---|
 | `make ci` | the test command: what CI runs (`tests/ci.sh`), about 8 minutes on 15 cores |
 | `tests/run_bench.sh [RUN ...]` | the testbench on the RTL with Verilator |
-| `python3 model/gen_cases.py` | regenerates `tests/cases/` from the model |
+| `python3 model/gen_cases.py` | regenerates `tests/cases/` and the directed runs in `tests/directed/` from the model |
+| `tests/test_directed.sh` | the directed runs of `tests/directed/` with the bench on `rtl/`, each of which must pass, and on one-line mutants, each of which must fail with its error: `capture_reset` fails when a `CAP_ADDR` write leaves `CAP_READY` set |
 | `make grade` | the aged views that sign-off reads, under `build/grade/` |
 | `make layout` | both levels from synthesis to GDS, where a level has no GDS yet |
 | `make place-LEVEL`, `make cts-LEVEL route-LEVEL final-LEVEL` | one level's stages |
