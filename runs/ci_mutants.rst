@@ -234,5 +234,8 @@ five resets, and 0xd right after each of the eight writes. The bench binary
 was also run at clk periods of 6.0 and 10.0 ns, the model's range: the run
 passes on ``rtl/`` and fails on the mutant at both. The RTL did not change.
 
+``tests/ci.sh`` on 740cb14 in a fresh clone with an empty HOME passed all 12
+steps (7 min 13 s on 15 cores), ``directed`` among them with the mutant failing.
+
 The sign-off ``mutants`` check runs the locked cases alone, so this mutant
 would still survive it if it were drawn.

@@ -311,7 +311,7 @@ OpenROAD (with its `sta`), KLayout with its Python module, Python 3 with pytest 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: what CI runs (`tests/ci.sh`), about 8 minutes on 15 cores |
+| `make ci` | the test command: what CI runs (`tests/ci.sh`), 7 to 11 minutes on 15 cores |
 | `tests/run_bench.sh [RUN ...]` | the testbench on the RTL with Verilator |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` and the directed runs in `tests/directed/` from the model |
 | `tests/test_directed.sh` | the directed runs of `tests/directed/` with the bench on `rtl/`, each of which must pass, and on one-line mutants, each of which must fail with its error: `capture_reset` fails when a `CAP_ADDR` write leaves `CAP_READY` set |
